@@ -1,0 +1,353 @@
+Dolores-DSIRX interface
+=======================
+
+All outputs are driven from registers. ``sts_*`` and ``cfg_*`` are static
+levels in the ``core_clk`` domain. Bus bit 0 is the least significant.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - \-
+     - north, centre
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north, centre
+     - core reset, active low
+   * - ``rclkK`` (K = 0 to 3)
+     - in
+     - 1
+     - \-
+     - south, under ``u_trioK``
+     - recovered clock of trio K, 428.6 MHz
+   * - ``rst_rclkK_n``
+     - in
+     - 1
+     - async
+     - south, under ``u_trioK``
+     - reset of trio K's ``rclk`` domain, active low
+   * - ``feK_state``
+     - in
+     - 42
+     - ``rclkK``
+     - south, under ``u_trioK``
+     - 14 wire states, state 0 first in time in bits 2:0
+   * - ``feK_active``
+     - in
+     - 1
+     - ``rclkK``
+     - south, under ``u_trioK``
+     - high-speed burst active
+   * - ``lb_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - north, centre
+     - ``lb_data`` holds a line-buffer word
+   * - ``lb_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - north, centre
+     - the timing controller takes the word
+   * - ``lb_data``
+     - out
+     - 64
+     - ``core_clk``
+     - north, centre
+     - line-buffer word
+   * - ``cfg_*``
+     - out
+     - see below
+     - ``core_clk``
+     - north
+     - configuration from DCS writes
+   * - ``sts_*``
+     - out
+     - see below
+     - ``core_clk``
+     - north
+     - status
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 27
+     - per chain
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 27
+     - per chain
+     - east
+     - chain outputs
+
+Front-end data is launched on ``rclkK`` and changes 0.15 ns to 1.05 ns after
+the clock at the top pins. ``lb_*`` have 400 ps of input and output delay and
+``cfg_*`` and ``sts_*`` 550 ps of output delay, against the mean ``core_clk``
+arrival.
+
+Scan chain c of partition K is ``scan_in[6K+c]`` to ``scan_out[6K+c]``
+(c = 0 to 4 on ``rclkK``, c = 5 on ``core_clk``). Chains 24 to 26 are the top's
+own ``core_clk`` chains. The scan ports are tied low in the RTL and stitched
+after placement.
+
+The line-buffer read port
+-------------------------
+
+A word transfers on every ``core_clk`` edge at which ``lb_valid`` and
+``lb_ready`` are both high. ``lb_valid`` stays high and ``lb_data`` stays
+unchanged until the word transfers. Every line is delivered as exactly 720
+words, in the order the lines were completed, with no marker between lines.
+``lb_ready`` may be held low for any time, which holds the line slot being read
+but does not stop the receiver. The first word of a line is valid no later than
+12 cycles after the line is complete and ``lb_ready`` is high.
+
+Configuration outputs
+---------------------
+
+A DCS long write (data type 0x39) whose payload CRC matches writes one
+register. Payload byte 0 is the DCS command. Parameter bytes follow, most
+significant byte first. A write with fewer parameter bytes than the register
+takes, or with a command not listed, changes nothing. Extra bytes are ignored.
+The register takes its new value one to four cycles after the last read of the
+packet, and ``cfg_update`` pulses high for one cycle at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DCS command
+     - name
+     - parameter bytes
+     - output
+     - reset value
+   * - 0x36
+     - set_address_mode
+     - 1
+     - ``cfg_address_mode[7:0]``
+     - 0x00
+   * - 0x3A
+     - set_pixel_format
+     - 1
+     - ``cfg_pixel_format[7:0]``
+     - 0x77
+   * - 0x2A
+     - set_column_address
+     - 4
+     - ``cfg_column_start[15:0]``, ``cfg_column_end[15:0]``
+     - 0x0000, 0x059F
+   * - 0x2B
+     - set_page_address
+     - 4
+     - ``cfg_page_start[15:0]``, ``cfg_page_end[15:0]``
+     - 0x0000, 0x09FF
+   * - 0x44
+     - set_tear_scanline
+     - 2
+     - ``cfg_tear_scanline[15:0]``
+     - 0x0000
+   * - 0x51
+     - write_display_brightness
+     - 2
+     - ``cfg_brightness[15:0]``
+     - 0x0000
+   * - 0x53
+     - write_control_display
+     - 1
+     - ``cfg_control_display[7:0]``
+     - 0x00
+   * - 0xB0
+     - receiver control
+     - 1
+     - ``cfg_scramble_en`` (bit 0)
+     - 0
+   * - 0xB1
+     - status clear
+     - 1
+     - bit 0 = 1 clears every ``sts_*`` counter and sticky bit
+     - \-
+
+``cfg_update`` is a one-cycle pulse (reset 0) at every register write,
+including a status clear.
+
+When two writes to one register arrive in one burst, they take effect in
+packet order and the later value stays. A status clear in the same cycle as a
+counted event clears the counter, and the event is lost.
+
+Status outputs
+--------------
+
+Counters are 16 bits, saturate at 0xFFFF and reset to zero. Sticky bits reset
+to zero. All are cleared by ``rst_core_n`` or a status clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - width
+     - counts or shows
+   * - ``sts_lines_written``
+     - 16
+     - lines completed in the line buffer
+   * - ``sts_lines_dropped``
+     - 16
+     - lines dropped: no free slot, an aborted burst, a payload length error
+   * - ``sts_crc_errors``
+     - 16
+     - long packets whose payload CRC or length is wrong
+   * - ``sts_header_errors``
+     - 16
+     - packets with no good header copy on some trio
+   * - ``sts_deskew_errors``
+     - 16
+     - bursts aborted for skew, sync or header mismatch, early end, overflow or a trio reset
+   * - ``sts_overflow``
+     - 4
+     - sticky, bit K set when trio K's EB overflowed
+   * - ``sts_busy``
+     - 1
+     - a burst is being read (not sticky)
+
+When a line is both dropped and completed in one cycle (two slots), both
+counters increment. One packet with a CRC error that is also dropped counts in
+both.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``rclk``
+     - in
+     - 1
+     - \-
+     - south, centre
+     - recovered clock
+   * - ``rst_rclk_n``
+     - in
+     - 1
+     - async
+     - south
+     - ``rclk`` domain reset, active low
+   * - ``fe_state``
+     - in
+     - 42
+     - ``rclk``
+     - south
+     - wire states
+   * - ``fe_active``
+     - in
+     - 1
+     - ``rclk``
+     - south
+     - burst active
+   * - ``core_clk``
+     - in
+     - 1
+     - \-
+     - north, centre
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low, synchronised inside the partition
+   * - ``eb_rd_en``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - read the head word at this edge
+   * - ``eb_data``
+     - out
+     - 16
+     - ``core_clk``
+     - north
+     - head word
+   * - ``eb_tag``
+     - out
+     - 4
+     - ``core_clk``
+     - north
+     - head word's tag
+   * - ``eb_avail``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - a head word is present
+   * - ``eb_fill``
+     - out
+     - 7
+     - ``core_clk``
+     - north
+     - words in the buffer, head included
+   * - ``eb_reset``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - the read side is held in reset
+   * - ``cfg_scramble_en``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - static, taken at a burst start
+   * - ``sts_overflow``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - this burst overflowed the EB (until the next burst start)
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 6
+     - per chain
+     - north
+     - chains 0 to 4 on ``rclk``, chain 5 on ``core_clk``
+   * - ``scan_out``
+     - out
+     - 6
+     - per chain
+     - north
+     - chain outputs
+
+Read-side timing: ``eb_data``, ``eb_tag``, ``eb_avail`` and ``eb_fill`` change
+only at ``core_clk`` edges. If ``eb_avail`` and ``eb_rd_en`` are high at an
+edge, the head word is consumed and the outputs show the next word (or
+``eb_avail`` low) after that edge. ``eb_rd_en`` is timed as a late input, so it
+only selects at register inputs.

@@ -1,0 +1,467 @@
+Dolores-DSIRX specification
+===========================
+
+Dolores-DSIRX receives a MIPI C-PHY link of four trios carrying DSI-2 and writes
+each received line of pixels into a line buffer that the timing controller reads.
+It is built in the ASAP7 kit as two levels. The trio partition ``dsirx_trio`` is
+hardened once and placed four times (``u_trio0`` to ``u_trio3``, west to east).
+The top ``dsirx_top`` holds the deskew, merge, unpack, configuration and
+line-buffer logic, the nine line-buffer SRAMs and the four partitions.
+
+Ports and registers are specified in the interface document (Dolores-DSIRX
+interface). This document gives the function, the coding tables and the sizes.
+
+The wire states, the symbol coding, the unmapped words (sync and post), the
+replicated packet header and the header CRC example are those of the slide set
+"MIPI C-PHY And How It Enables Next Generation Display and Camera
+Implementations" (sections "Wire States", "Symbols", "MIPI C-PHY's Magical
+Unmapped Words", "Multiple SYNC Word Types" and "Example: Packet Header
+Resynchronization"). The slides do not give the MIPI mapping table or the
+scrambler seeds. The mapping, the scrambler and the register map below are
+therefore our own, and they stand in for the MIPI tables. A transmitter for this
+receiver must use them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - chip PLL, shared with the stream decoder and timing controller
+     - 1.000 ns
+     - top logic, line buffer, read side of every elastic buffer
+   * - ``rclk0`` to ``rclk3``
+     - front end, recovered from trio K
+     - 2.333 ns (428.6 MHz)
+     - receive pipeline and write side of trio K's elastic buffer
+
+All five clocks are asynchronous to each other. Inside the partition the two
+clocks are named ``core_clk`` and ``rclk``.
+
+Modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, all five
+clocks at 10 ns, every reset port held inactive). Each clock domain has its own
+scan chains.
+
+Wire states and symbols
+-----------------------
+
+Each trio presents 14 wire states per ``rclk`` cycle on ``fe_state[41:0]``.
+State i (i = 0 to 13) is ``fe_state[3i+2:3i]`` and state 0 is first in time.
+A state is coded as the three comparator outputs, bit 2 = A>B, bit 1 = B>C and
+bit 0 = C>A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+   * - +x
+     - 100
+   * - -x
+     - 011
+   * - +y
+     - 010
+   * - -y
+     - 101
+   * - +z
+     - 001
+   * - -z
+     - 110
+
+Codes 000 and 111 are illegal. A symbol is the transition between two
+consecutive states. With the letters ordered x, y, z, x, symbol 4 keeps the
+letter and toggles the sign. Symbols 0 to 3 change the letter; bit 1 (rotate) is
+1 when the letter is incremented (x to y) and 0 when it is decremented (x to z),
+and bit 0 (polarity) is 1 when the sign toggles. Two equal states, or an illegal
+state on either side, give a coding error. Symbol i of a cycle is formed from
+state i-1 and state i, where state -1 is state 13 of the previous cycle.
+
+Words and mapping
+-----------------
+
+Seven consecutive symbols form a word, w0 first in time. Its value is the
+base-5 number
+
+    N = w1*5^6 + w2*5^5 + w3*5^4 + w4*5^3 + w5*5^2 + w6*5 + w0
+
+A word with N < 65536 is a data word with the 16-bit value N. The other 12,589
+words (N = 65536 to 78124) are unmapped control words. The mapping is a
+bijection between the 65,536 data words and the 16-bit integers, and every word
+with 4 in w1 and w2 is unmapped, so each sync word 3,4,4,4,4,4,s (N = 78103 + 5s)
+and the post word 4,4,4,4,4,4,4 (N = 78124) is a control word. The receiver
+recognises these control words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - symbols
+     - meaning
+   * - sync, type s (s = 0 to 4)
+     - 3 4 4 4 4 4 s
+     - start of a packet or of a header copy; reseeds the descrambler
+   * - post
+     - 4 4 4 4 4 4 4
+     - end of the burst
+
+Any other unmapped word inside a burst is a coding error.
+
+Burst
+-----
+
+A burst on one trio is framed by ``fe_active``, which the front end raises
+before the first wire state of the burst and lowers after the last. The burst
+begins with at least 7 symbols of 3 (the preamble) and then the packets, and it
+ends with one or more post words. The first sync word of every burst has type 3.
+The preamble length is free, so the word boundary can fall at any of the 14
+symbol positions of a cycle.
+
+From ``fe_active`` rising to the first sync word, the partition matches
+3,4,4,4,4,4,s at each of the 14 offsets of a window that holds the previous 13
+and the current 14 symbols. The first match fixes the word boundary (lock). From
+then on, sync and post words are recognised only on that boundary, so a data
+word that ends in symbol 3 followed by the post word is read as data and post,
+never as a sync word one symbol early. The lock is lost on a coding error or an
+unexpected control word, and the burst then ends.
+
+Packet
+------
+
+Each trio carries every packet in the same framing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 1
+     - sync, type s
+   * - 3
+     - header copy 1
+   * - 1
+     - sync, type s
+   * - 3
+     - header copy 2
+   * - P
+     - payload words (long packets only)
+
+The header copy is six bytes sent as three 16-bit words, low byte first:
+word 0 = {data identifier, 0x00}, word 1 = word count, word 2 = CRC-16 of the
+first four bytes. The header is replicated on every trio, so every trio carries
+the same header.
+
+The payload of a long packet is the WC payload bytes followed by the two-byte
+payload CRC (low byte first), then zero padding to a multiple of 8 bytes. It is
+striped over the four trios two bytes at a time: merged word m holds bytes 8m
+to 8m+7, and trio K carries bytes 8m+2K (low byte) and 8m+2K+1 as its payload
+word m. Each trio therefore carries P = ceil((WC + 2) / 8) payload words.
+
+The next packet begins with its own sync word, and the burst ends with the post
+word. A short packet (WC holds its parameters) has no payload.
+
+Both CRCs are CRC-16 with the polynomial x^16 + x^12 + x^5 + 1, bytes taken
+least significant bit first, initial value 0xFFFF and no final inversion. The
+slides' header example (bytes 0x00 0x24 0x80 0x07) gives 0x9B08.
+
+Descrambler
+-----------
+
+Each partition descrambles every data word after a sync word with a 16-bit
+linear-feedback shift register. When scrambling is off (``cfg_scramble_en``
+low, the reset state) data words pass unchanged and the transmitter sends
+every sync word with type 3.
+
+The register advances by one step as
+
+    next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}
+
+which is the maximal-length polynomial x^16 + x^14 + x^13 + x^11 + 1. A sync word
+of type s loads the register with seed[s]. Each data word is XORed with the
+register's value and the register then advances 16 steps. Control words do not
+advance it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sync type s
+     - seed
+   * - 0
+     - 0x1D0B
+   * - 1
+     - 0x6A35
+   * - 2
+     - 0xB2C1
+   * - 3
+     - 0xE5F9
+   * - 4
+     - 0x3F47
+
+``cfg_scramble_en`` is synchronised into each ``rclk`` domain and taken at the
+first sync word of a burst, so it never changes inside a burst.
+
+Data types
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - data type
+     - packet
+     - action
+   * - 0x39
+     - DCS long write
+     - payload byte 0 is the DCS command, the rest its parameters
+   * - 0x3E
+     - packed pixel stream, RGB888
+     - one line, 3 bytes a pixel (R, G, B), 4,320 bytes for 1,440 pixels
+   * - 0x0D
+     - packed pixel stream, RGB101010
+     - one line, 4 pixels in 15 bytes, 5,400 bytes for 1,440 pixels
+   * - 0x0B
+     - compressed pixel stream
+     - one line, bytes passed through, at most 5,760
+   * - other
+     - any
+     - payload skipped and its CRC checked
+
+Each pixel packet is one line. RGB888 pixels are widened to 30 bits by
+repeating the two most significant bits of each component below it. RGB101010
+packing follows the DSI 30-bit packed pixel stream: four pixels of 30 bits are
+the 120 bits of 15 bytes, pixel 0 in bits 29:0 in the order R, G, B from the
+most significant bit, with bit 0 of the group in bit 0 of byte 0.
+
+The line buffer holds two pixels a word, pixel 2j in bits 29:0 and pixel 2j+1
+in bits 61:32 of word j, bits 31:30 and 63:62 zero. A compressed line is stored
+as its bytes, byte b in bits 8(b mod 8)+7 : 8(b mod 8) of word b div 8.
+
+Elastic buffer
+--------------
+
+Each partition writes its words into an elastic buffer (EB) of ``EB_ENTRIES``
+entries (default 48, range 32 to 52). An entry holds two words, each 16 data
+bits and a 4-bit tag, and is written once per ``rclk`` cycle. Only words from
+the first sync word of a burst to its end are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag[3:2] (kind)
+     - word
+     - data[15:0]
+     - tag[1]
+     - tag[0]
+   * - 0 data
+     - data word, descrambled
+     - value
+     - 0
+     - header copy good: set on the third word of a header copy whose CRC matches
+   * - 1 sync
+     - sync word
+     - data[2:0] = type, other bits 0
+     - burst start: the first sync word of the burst
+     - 0
+   * - 2 end
+     - end of burst
+     - 0
+     - 0
+     - 0 for a post word, 1 for ``fe_active`` falling, lost lock or a coding error
+   * - 3
+     - filler
+     - 0
+     - 0
+     - 0
+
+The word boundary is fixed by the first sync word, which is therefore always
+the first word of its entry. When a burst ends in the middle of an entry, the
+second word is a filler word, which the top reads and discards. ``fe_active`` falling without a post word
+gives an end word with tag[0] = 1. After an end word the partition writes
+nothing until the next burst starts.
+
+Both pointers count entries over 2 x ``EB_ENTRIES`` positions, one lap more than
+the buffer, and cross between the clocks in the reflected Gray code of the
+segment centred in the next power of two: position p is sent as
+g = b ^ (b >> 1) with b = p + (2^n - 2 x ``EB_ENTRIES``) / 2, where 2^n is the next
+power of two. The wrap from the last position to the first changes one bit. Each
+crosses through a two-stage synchroniser. The write pointer advances one entry
+per ``rclk`` cycle. The read side keeps its word select to itself and sends only
+its entry pointer.
+
+Full is a fill of ``EB_ENTRIES`` entries as seen by the write side. A write into
+a full buffer is dropped, the rest of the burst is dropped and the partition's
+overflow status is set until the next burst starts.
+
+The read side reads one word per ``core_clk`` cycle in which ``eb_rd_en`` is
+high, and presents at its registered outputs the head word and its tag, the
+fill in words and ``eb_avail``, which is high when a word is present. Because
+``eb_rd_en`` arrives late in the cycle, every register that depends on it has
+both outcomes computed beforehand. ``eb_rd_en`` high while ``eb_avail`` is low
+is ignored.
+
+Resets
+------
+
+Each domain has its own active-low reset port. A reset is asserted
+asynchronously and released through a two-stage reset synchroniser in every
+domain that uses it. All other flip-flops take the synchronised reset at their D
+input or have no reset, because no ASAP7 scan flip-flop has an asynchronous
+reset. The reset synchronisers are the only non-scan flip-flops.
+
+A reset that touches an EB clears both its sides. Each side sees the reset of
+the other domain through a plain two-stage synchroniser, so that assertion as
+well as release is synchronous in the domain that keeps running. Both pointers,
+their synchronised copies and the fill, full and overflow logic stay in reset
+until both domains have released their own resets and each side has seen the
+other's release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_rclkK_n`` (top) / ``rst_rclk_n`` (partition)
+     - clears trio K's receive pipeline and both sides of its EB. ``eb_reset``
+       is high while the read side is held. The top aborts a burst in progress
+       on all four trios and counts the line being written as dropped. Trio K
+       ignores ``fe_state`` until its reset is released and then waits for
+       ``fe_active`` to rise.
+   * - ``rst_core_n``
+     - clears the top and both sides of all four EBs. The ``rclk`` pipelines keep
+       running but write nothing until a burst starts (``fe_active`` rising)
+       after the release. ``lb_valid`` is low during reset and ``cfg_*`` and
+       ``sts_*`` return to their reset values.
+
+No port accepts a transfer while the logic behind it is in reset: ``lb_valid``
+is low and ``lb_ready`` is ignored while ``rst_core_n`` is held.
+
+Deskew and read enable
+----------------------
+
+The top reads the four EBs together. While idle it reads and discards the head
+of any EB whose head word is not a burst-start sync word. When all four heads
+are burst-start sync words of one type, it starts, and from then on the read
+enable of every partition is the AND of the four ``eb_avail``, so the four
+words of one common read are the same word position of the burst on every trio.
+
+A skew of up to ``EB_ENTRIES`` - 16 words between the trios' burst starts is
+always accepted. The top sees skew only to within one entry and one
+synchroniser cycle, so it decides with a wait timer. The timer runs from the
+cycle in which the first burst-start head is present while idle, and a deskew
+error is raised when it reaches WAIT = ((``EB_ENTRIES`` - 12) x 7) div 6 core
+cycles (42 at 48 entries) before all four heads are burst starts. At the
+nominal trio rate of 6/7 words per core cycle that is ``EB_ENTRIES`` - 12 words,
+which lies with at least 3 cycles to spare beyond the observation error of
+about 3.3 cycles on each side of the band: every skew up to ``EB_ENTRIES`` - 16
+words is accepted and every skew beyond ``EB_ENTRIES`` - 8 words raises a
+deskew error. The band relies on the nominal ``rclk`` frequency.
+
+A burst is aborted on any of these, and each counts one deskew error except the
+header case, which counts a header error:
+
+- the wait timer expires while idle, or the four burst-start heads differ in type;
+- in a common read, the four words do not all have the same kind, or their sync
+  types differ (an end word on some trios only is an early end);
+- at a packet start, a trio has no good header copy (header error), or the
+  headers taken from the four trios differ;
+- an EB is empty while another holds more than ``EB_ENTRIES`` - 12 words;
+- a partition raises its overflow status or holds its EB in reset.
+
+On an abort every EB is flushed to the next burst start: each trio discards its
+current burst-start head if it has one, and the idle rule then discards every
+word up to the next burst start. A line being written is dropped and counted.
+A burst ends normally when the four words of one common read are end words.
+
+Header and payload
+------------------
+
+For each trio the top takes header copy 1 if its header-good tag is set, else
+copy 2 if its tag is set. The four headers taken must be equal. The payload
+follows the second header copy. If the payload ends (a sync or end word) before
+ceil((WC + 2) / 8) payload words, or continues past them, the packet counts a
+CRC error and a pixel line from it is dropped.
+
+The payload CRC is computed over the WC payload bytes and compared with the two
+bytes after them. A mismatch counts a CRC error and touches nothing else: the
+line is still written. A DCS write takes effect only when its CRC matches.
+
+Merge, unpack and latency
+-------------------------
+
+Every byte must reach the SRAM within eight core cycles, counted from the cycle
+in which ``eb_rd_en`` read it to the clock edge that writes it. A byte can wait
+one read for the rest of its pixel pair, because the SRAM has no write mask,
+and the reads have gaps of up to two cycles, because the core reads faster than
+a trio delivers. The path through the pipeline is therefore five edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - partition output registers update (the read)
+   * - 2
+     - top input registers beside each partition
+   * - 3
+     - merge of four words into one 64-bit word with byte enables, packet
+       parser and unpack (gearboxes, RGB888 widening)
+   * - 4
+     - pairing of pixels into words, line address and bank select, SRAM input
+       registers
+   * - 5
+     - the write happens on the edge that ends this cycle
+
+Line buffer
+-----------
+
+Nine 256x64 single-port SRAMs (``fakeram_256x64``) form three line slots of
+three banks each, ``u_lb_line{L}_bank{B}``. A line of 1,440 pixels is 720 words.
+Word address a of a line goes to bank a mod 3, row a div 3, so two consecutive
+words can be written in one cycle. RGB888 at the full link rate needs 1.14
+words per cycle.
+
+A slot is free, being written, complete or being read. A pixel packet starts a
+line in a free slot, the lowest numbered first. If no slot is free the line is
+dropped and counted. Complete lines are read in the order they were completed.
+The writer and the reader never use the same slot.
+
+The reader delivers every line as exactly 720 words on ``lb_data``, one word per
+cycle at most, with ``lb_valid`` and ``lb_ready``. Words of a line that its
+packet did not write (a short compressed line) carry unspecified data. A small
+skid buffer lets ``lb_ready`` gate only its output register.
+
+Rates and integration conditions
+--------------------------------
+
+Each trio delivers 14 symbols (2 words) per ``rclk`` cycle, 13.7 Gb/s at
+6.0 Gsps. The core takes one word per trio per cycle at most, 6/7 of the cycles
+on average at the full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - merged words a line
+     - core cycles a line at the full rate
+   * - RGB888
+     - 540
+     - 630
+   * - RGB101010
+     - 675
+     - 788
+   * - compressed, 5,760 bytes
+     - 720
+     - 840
+
+A line takes at least 720 cycles to read. RGB888 lines therefore need an
+average line period of at least 720 cycles plus the read latency (about 12%
+blanking at the full link rate). Back-to-back RGB888 lines drop a line from
+about the eleventh. RGB101010 and compressed lines run back to back at the full
+rate.
+
+The front end must keep ``rclk`` running while the receiver is enabled,
+including during reset and between bursts.
