@@ -1,0 +1,28 @@
+{
+  "top": "dsirx_top",
+  "files": ["rtl/common/dsirx_pkg.sv", "rtl/common/*.sv", "rtl/trio/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "rclk0", "period_ns": 2.333, "target_ns": 2.333},
+    {"port": "rclk1", "period_ns": 2.333, "target_ns": 2.333},
+    {"port": "rclk2", "period_ns": 2.333, "target_ns": 2.333},
+    {"port": "rclk3", "period_ns": 2.333, "target_ns": 2.333}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_rclk0_n", "active": "low", "sync": false},
+    {"port": "rst_rclk1_n", "active": "low", "sync": false},
+    {"port": "rst_rclk2_n", "active": "low", "sync": false},
+    {"port": "rst_rclk3_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "dsirx_top_tb", "files": ["tb/dsirx_top_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/dsirx_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dsirx_top/config.mk", "sdc": ["flow/constraints/dsirx_top.sdc"]},
+  "goal": {"figure": "bench_trio_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["MIPI C-PHY And How It Enables Next Generation Display and Camera Implementations"]}
+}
