@@ -395,25 +395,30 @@ Every byte must reach the SRAM within eight core cycles, counted from the cycle
 in which ``eb_rd_en`` read it to the clock edge that writes it. A byte can wait
 one read for the rest of its pixel pair, because the SRAM has no write mask,
 and the reads have gaps of up to two cycles, because the core reads faster than
-a trio delivers. The path through the pipeline is therefore five edges:
+a trio delivers. A byte therefore has at most five edges of pipeline:
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - work
    * - 1
-     - partition output registers update (the read)
+     - ends the read cycle: the top input registers beside each partition take
+       the four head words, and the partition output registers show the next
    * - 2
-     - top input registers beside each partition
+     - merge of four words into one 64-bit word with its byte count, header
+       selection and packet parser
    * - 3
-     - merge of four words into one 64-bit word with byte enables, packet
-       parser and unpack (gearboxes, RGB888 widening)
+     - unpack (RGB888 and RGB101010 gearboxes, RGB888 widening, compressed bytes
+       passed through)
    * - 4
      - pairing of pixels into words, line address and bank select, SRAM input
        registers
    * - 5
-     - the write happens on the edge that ends this cycle
+     - the SRAM write
+
+A byte that waits for one more read, across a gap of two cycles, is written at
+edge 8 at most. An assertion in the RTL holds this bound for every byte.
 
 Line buffer
 -----------
