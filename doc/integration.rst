@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``dsirx_top`` beside the stream
+decoder and the timing controller. The port list and the register map are in
+the interface document (Dolores-DSIRX interface).
+
+Front end
+---------
+
+- Each trio's ``rclkK`` must keep running while the receiver is enabled,
+  including during reset and between bursts. The partition synchronises resets
+  and pointers on it.
+- ``feK_active`` frames the high-speed burst. The front end raises it before the
+  first wire state of the burst and lowers it after the last.
+- Front-end data is launched on ``rclkK`` and must change no earlier than
+  0.15 ns and no later than 1.05 ns after the clock at our pins. The capture
+  inputs have their hold delay sized at the slow corner, where the ``rclk``
+  insertion is largest.
+- The four trios may be skewed by up to ``EB_ENTRIES`` - 16 words (32 words at
+  the default of 48 entries). Skew beyond ``EB_ENTRIES`` - 8 words is reported
+  as a deskew error and the burst is dropped. The band assumes the nominal
+  ``rclk`` frequency of 428.6 MHz.
+
+Line timing
+-----------
+
+- RGB888 lines need an average line period of at least 720 cycles plus the
+  read latency, which is about 12% blanking at the full link rate, because a
+  line takes 720 cycles to read. RGB101010 and compressed lines run back to
+  back at the full rate.
+- The timing controller must take each line within the time the next two lines
+  take to arrive, or a line is dropped and counted in ``sts_lines_dropped``.
+
+Resets
+------
+
+Every clock domain has its own active-low reset, asserted asynchronously and
+released synchronously inside the block. The resets may be asserted and
+released in any order. A trio reset drops the burst in progress on all four
+trios. ``rst_core_n`` clears the top and all four elastic buffers, and the trios
+then wait for the next burst.
+
+Configuration
+-------------
+
+The host-interface block sees ``cfg_*`` as static levels, with ``cfg_update``
+pulsing at every register write. The registers are written only by DCS long
+writes in the video stream. There is no separate bus.
