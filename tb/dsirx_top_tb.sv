@@ -1,7 +1,1225 @@
-// Placeholder bench shell.
+`timescale 1ns / 1ps
+
 module dsirx_top_tb;
-  initial begin
-    $display("BENCH FAIL bench not written");
+  import dsirx_pkg::*;
+  import dsirx_tb_pkg::*;
+
+  // SETTINGS
+  localparam real LEAD_NS = 20.0;
+  localparam int QUIET_CYCLES = 64;
+  localparam int SETTLE_LIMIT_CYCLES = 6000;
+  localparam int ERROR_LIMIT = 40;
+  localparam real WATCHDOG_NS = 200000.0;
+  localparam int LB_HIGH = 0;
+  localparam int LB_RANDOM = 1;
+  localparam int LB_LOW = 2;
+
+  string test_name;
+  real core_period;
+  real rclk_period [TRIOS];
+  real rclk_phase [TRIOS];
+  bit clocks_on;
+  int seed;
+
+  // DUT PORTS
+  logic core_clk;
+  logic rst_core_n;
+  logic [TRIOS-1:0] rclk;
+  logic [TRIOS-1:0] rst_rclk_n;
+  logic [41:0] fe_state [TRIOS];
+  logic [TRIOS-1:0] fe_active;
+  logic lb_valid;
+  logic lb_ready;
+  logic [63:0] lb_data;
+  logic [7:0] cfg_address_mode;
+  logic [7:0] cfg_pixel_format;
+  logic [15:0] cfg_column_start;
+  logic [15:0] cfg_column_end;
+  logic [15:0] cfg_page_start;
+  logic [15:0] cfg_page_end;
+  logic [15:0] cfg_tear_scanline;
+  logic [15:0] cfg_brightness;
+  logic [7:0] cfg_control_display;
+  logic cfg_scramble_en;
+  logic cfg_update;
+  logic [15:0] sts_lines_written;
+  logic [15:0] sts_lines_dropped;
+  logic [15:0] sts_crc_errors;
+  logic [15:0] sts_header_errors;
+  logic [15:0] sts_deskew_errors;
+  logic [3:0] sts_overflow;
+  logic sts_busy;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  dsirx_top dut (
+    .core_clk            (core_clk),
+    .rst_core_n          (rst_core_n),
+    .rclk0               (rclk[0]),
+    .rst_rclk0_n         (rst_rclk_n[0]),
+    .fe0_state           (fe_state[0]),
+    .fe0_active          (fe_active[0]),
+    .rclk1               (rclk[1]),
+    .rst_rclk1_n         (rst_rclk_n[1]),
+    .fe1_state           (fe_state[1]),
+    .fe1_active          (fe_active[1]),
+    .rclk2               (rclk[2]),
+    .rst_rclk2_n         (rst_rclk_n[2]),
+    .fe2_state           (fe_state[2]),
+    .fe2_active          (fe_active[2]),
+    .rclk3               (rclk[3]),
+    .rst_rclk3_n         (rst_rclk_n[3]),
+    .fe3_state           (fe_state[3]),
+    .fe3_active          (fe_active[3]),
+    .lb_valid            (lb_valid),
+    .lb_ready            (lb_ready),
+    .lb_data             (lb_data),
+    .cfg_address_mode    (cfg_address_mode),
+    .cfg_pixel_format    (cfg_pixel_format),
+    .cfg_column_start    (cfg_column_start),
+    .cfg_column_end      (cfg_column_end),
+    .cfg_page_start      (cfg_page_start),
+    .cfg_page_end        (cfg_page_end),
+    .cfg_tear_scanline   (cfg_tear_scanline),
+    .cfg_brightness      (cfg_brightness),
+    .cfg_control_display (cfg_control_display),
+    .cfg_scramble_en     (cfg_scramble_en),
+    .cfg_update          (cfg_update),
+    .sts_lines_written   (sts_lines_written),
+    .sts_lines_dropped   (sts_lines_dropped),
+    .sts_crc_errors      (sts_crc_errors),
+    .sts_header_errors   (sts_header_errors),
+    .sts_deskew_errors   (sts_deskew_errors),
+    .sts_overflow        (sts_overflow),
+    .sts_busy            (sts_busy),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ERRORS
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
     $finish;
+  endtask
+
+  // CLOCKS
+  function automatic real to_ps_grid(real value);
+    return $rtoi(value * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin : core_clock
+    real high;
+    core_clk = 1'b0;
+    wait (clocks_on);
+    high = to_ps_grid(core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(to_ps_grid(core_period) - high);
+    end
   end
+
+  for (genvar k = 0; k < TRIOS; k++) begin : g_rclk
+    initial begin
+      real high;
+      rclk[k] = 1'b0;
+      wait (clocks_on);
+      #(rclk_phase[k]);
+      high = to_ps_grid(rclk_period[k] / 2.0);
+      forever begin
+        rclk[k] = 1'b1;
+        #(high);
+        rclk[k] = 1'b0;
+        #(to_ps_grid(rclk_period[k]) - high);
+      end
+    end
+  end
+
+  // FRONT END
+  // Every trio launches its states at a fresh delay of 0.15 to 1.05 ns after its own rclk edge.
+  FrontEnd fe [TRIOS];
+  bit dump_states;
+
+  for (genvar k = 0; k < TRIOS; k++) begin : g_front_end
+    initial begin
+      fe_state[k] = '0;
+      fe_active[k] = 1'b0;
+    end
+
+    always @(posedge rclk[k]) begin
+      logic [41:0] states;
+      logic active;
+      real launch;
+      if (fe[k] != null) begin
+        fe[k].step($realtime, states, active);
+        launch = 0.15 + $urandom_range(0, 900) / 1000.0;
+        /* verilator lint_off ZERODLY */
+        fe_state[k] <= #(launch) states;
+        fe_active[k] <= #(launch) active;
+        /* verilator lint_on ZERODLY */
+        if (dump_states) $display("FE %0d %0d %h", k, active, states);
+      end
+    end
+  end
+
+  function automatic bit front_end_idle();
+    for (int k = 0; k < TRIOS; k++) begin
+      if (fe[k].armed) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit front_end_started();
+    for (int k = 0; k < TRIOS; k++) begin
+      if (fe[k].armed && !fe[k].running) return 0;
+    end
+    return 1;
+  endfunction
+
+  // LINE-BUFFER READY
+  int lb_mode;
+  int lb_low_run;
+
+  initial begin
+    lb_ready = 1'b0;
+    lb_mode = LB_HIGH;
+    lb_low_run = 0;
+  end
+
+  always @(negedge core_clk) begin
+    case (lb_mode)
+      LB_HIGH: lb_ready <= 1'b1;
+      LB_LOW: lb_ready <= 1'b0;
+      default: begin
+        if (lb_low_run > 0) begin
+          lb_low_run <= lb_low_run - 1;
+          lb_ready <= 1'b0;
+        end else if ($urandom_range(0, 999) == 0) begin
+          lb_low_run <= $urandom_range(50, 400);
+          lb_ready <= 1'b0;
+        end else begin
+          lb_ready <= ($urandom_range(0, 9) < 6);
+        end
+      end
+    endcase
+  end
+
+  // EXPECTATIONS
+  // Counters are checked at each quiet point against a base taken at the previous one, so a
+  // range allowed in one segment never carries into the next.
+  LineExp expected [$];
+  LineExp forbidden [$];
+  ConfigExp config_plan;
+  ConfigExp config_reset;
+  int line_ids;
+  int burst_ids;
+  int lines_received;
+  int drop_low;
+  int drop_high;
+  int crc_expected;
+  int header_expected;
+  int deskew_low;
+  int deskew_high;
+  bit clear_pending;
+  int updates_expected;
+  int updates_seen;
+  int base_written;
+  int base_dropped;
+  int base_crc;
+  int base_header;
+  int base_deskew;
+  bit busy_seen;
+
+  initial begin
+    config_plan = new();
+    config_reset = new();
+    line_ids = 0;
+    burst_ids = 0;
+    lines_received = 0;
+    drop_low = 0;
+    drop_high = 0;
+    crc_expected = 0;
+    header_expected = 0;
+    deskew_low = 0;
+    deskew_high = 0;
+    clear_pending = 0;
+    updates_expected = 0;
+    updates_seen = 0;
+    base_written = 0;
+    base_dropped = 0;
+    base_crc = 0;
+    base_header = 0;
+    base_deskew = 0;
+    busy_seen = 0;
+    errors = 0;
+  end
+
+  function automatic void account_missing(LineExp line);
+    if (line.counted == COUNT_YES) drop_low++;
+    if (line.counted != COUNT_NO) drop_high++;
+  endfunction
+
+  function automatic void submit(Burst burst);
+    if (dump_states) $display("SCR %0d", burst.scramble);
+    foreach (burst.lines[i]) begin
+      if (dump_states) begin
+        bit [63:0] h; h = 0;
+        foreach (burst.lines[i].data[j]) h = h ^ ((burst.lines[i].data[j] & burst.lines[i].mask[j]) + 64'(j));
+        $display("EXP %0d %0d %0d %h", burst.lines[i].id, burst.id, burst.lines[i].arrive, h);
+      end
+      if (burst.lines[i].arrive == ARRIVE_NEVER) begin
+        forbidden.push_back(burst.lines[i]);
+        account_missing(burst.lines[i]);
+      end else begin
+        expected.push_back(burst.lines[i]);
+      end
+    end
+    crc_expected += burst.crc_errors;
+    header_expected += burst.header_errors;
+    deskew_low += burst.deskew_low;
+    deskew_high += burst.deskew_high;
+    if (burst.config_effective) begin
+      config_plan = burst.config_after.copy();
+      updates_expected += burst.updates;
+      if (burst.clears) clear_pending = 1;
+    end
+  endfunction
+
+  // Forget everything in flight: rst_core_n clears the line buffer, counters and registers.
+  function automatic void expect_core_reset();
+    expected.delete();
+    config_plan.reset();
+    lines_received = 0;
+    drop_low = 0;
+    drop_high = 0;
+    crc_expected = 0;
+    header_expected = 0;
+    deskew_low = 0;
+    deskew_high = 0;
+    clear_pending = 0;
+    updates_expected = 0;
+    updates_seen = 0;
+    base_written = 0;
+    base_dropped = 0;
+    base_crc = 0;
+    base_header = 0;
+    base_deskew = 0;
+  endfunction
+
+  // LINE-BUFFER MONITOR
+  bit monitor_on;
+  bit [63:0] rx_words [LINE_WORDS];
+  int rx_count;
+  bit hold_valid;
+  logic [63:0] hold_data;
+  logic reset_seen;
+  logic reset_seen_before;
+  logic [143:0] config_seen;
+  bit overflow_reported;
+
+  initial begin
+    monitor_on = 0;
+    rx_count = 0;
+    hold_valid = 0;
+    hold_data = '0;
+    reset_seen = 1'b0;
+    reset_seen_before = 1'b0;
+    config_seen = '0;
+    overflow_reported = 0;
+  end
+
+  function automatic logic [143:0] config_vector();
+    return {cfg_address_mode, cfg_pixel_format, cfg_column_start, cfg_column_end, cfg_page_start,
+            cfg_page_end, cfg_tear_scanline, cfg_brightness, cfg_control_display, 7'd0,
+            cfg_scramble_en};
+  endfunction
+
+  function automatic logic [143:0] config_expected(ConfigExp c);
+    return {c.address_mode, c.pixel_format, c.column_start, c.column_end, c.page_start, c.page_end,
+            c.tear_scanline, c.brightness, c.control_display, 7'd0, c.scramble_en};
+  endfunction
+
+  function automatic void line_done();
+    int found;
+    int bad;
+    found = -1;
+    foreach (expected[i]) begin
+      if (expected[i].compare(rx_words, bad)) begin
+        found = i;
+        break;
+      end
+      if (expected[i].arrive == ARRIVE_MUST) break;
+    end
+    lines_received++;
+    if (found >= 0) begin
+      for (int i = 0; i < found; i++) begin
+        account_missing(expected[0]);
+        expected.pop_front();
+      end
+      $display("INFO %0.3f ns line %0d received", $realtime, expected[0].id);
+      expected.pop_front();
+      return;
+    end
+    foreach (forbidden[i]) begin
+      if (forbidden[i].compare(rx_words, bad)) begin
+        fail($sformatf("line %0d arrived, but it must not (burst %0d)", forbidden[i].id,
+                       forbidden[i].burst_id));
+        return;
+      end
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("a line arrived with none expected (word 0 = %h)", rx_words[0]));
+      return;
+    end
+    void'(expected[0].compare(rx_words, bad));
+    fail($sformatf("line %0d differs first at word %0d: %h, expected %h under mask %h",
+                   expected[0].id, bad, rx_words[bad], expected[0].data[bad], expected[0].mask[bad]));
+    expected.pop_front();
+  endfunction
+
+  always @(posedge core_clk) begin
+    reset_seen_before <= reset_seen;
+    reset_seen <= !rst_core_n;
+    if (monitor_on) begin
+      logic [143:0] config_now;
+      config_now = config_vector();
+
+      // reset values
+      if (!rst_core_n && reset_seen) begin
+        if (lb_valid !== 1'b0) fail("lb_valid is high during rst_core_n");
+        if (config_now !== config_expected(config_reset)) fail("cfg_* not at reset values during rst_core_n");
+        if (cfg_update !== 1'b0) fail("cfg_update high during rst_core_n");
+        if ({sts_lines_written, sts_lines_dropped, sts_crc_errors, sts_header_errors, sts_deskew_errors,
+             sts_overflow, sts_busy} !== '0) begin
+          fail("sts_* not at reset values during rst_core_n");
+        end
+      end
+
+      if (rst_core_n && !reset_seen) begin
+        // read port
+        if (hold_valid && lb_valid !== 1'b1) fail("lb_valid fell before its word transferred");
+        if (hold_valid && lb_data !== hold_data) fail("lb_data changed before its word transferred");
+        if (lb_valid === 1'b1 && lb_ready === 1'b1) begin
+          rx_words[rx_count] = lb_data;
+          rx_count++;
+          if (rx_count == LINE_WORDS) begin
+            line_done();
+            rx_count = 0;
+          end
+        end
+        hold_valid = (lb_valid === 1'b1) && (lb_ready !== 1'b1);
+        hold_data = lb_data;
+
+        // configuration
+        if (!reset_seen_before) begin
+          if (config_now !== config_seen && cfg_update !== 1'b1) fail("cfg_* changed without cfg_update");
+        end
+        if (cfg_update === 1'b1) updates_seen++;
+
+        // status
+        if (sts_overflow !== 4'b0000 && !overflow_reported) begin
+          fail($sformatf("sts_overflow = %b", sts_overflow));
+          overflow_reported = 1;
+        end
+        if (sts_busy === 1'b1) busy_seen = 1;
+      end else begin
+        rx_count = 0;
+        hold_valid = 0;
+      end
+      config_seen = config_now;
+    end
+  end
+
+  // QUIET POINT
+  task automatic wait_front_end();
+    int cycles;
+    cycles = 0;
+    while (!front_end_idle()) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 100000) begin
+        fail("front end never finished its burst");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Waits for the line buffer to fall quiet, then checks lines, counters and registers.
+  task automatic settle(string label);
+    int quiet;
+    int cycles;
+    int saved_mode;
+    int written;
+    int dropped;
+    wait_front_end();
+    saved_mode = lb_mode;
+    lb_mode = LB_HIGH;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      cycles++;
+      if (lb_valid === 1'b1 || sts_busy === 1'b1 || expected.size() > 0 && expected[0].arrive == ARRIVE_MUST) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (cycles > SETTLE_LIMIT_CYCLES) break;
+    end
+    @(negedge core_clk);
+
+    // lines
+    while (expected.size() > 0) begin
+      if (expected[0].arrive == ARRIVE_MUST) begin
+        fail($sformatf("%s: line %0d of burst %0d never arrived", label, expected[0].id, expected[0].burst_id));
+      end else begin
+        account_missing(expected[0]);
+      end
+      expected.pop_front();
+    end
+    if (rx_count != 0) fail($sformatf("%s: %0d words of a partial line on lb_data", label, rx_count));
+
+    // counters
+    if (clear_pending) begin
+      base_written = 0;
+      base_dropped = 0;
+      base_crc = 0;
+      base_header = 0;
+      base_deskew = 0;
+      crc_expected = 0;
+      header_expected = 0;
+      deskew_low = 0;
+      deskew_high = 0;
+      drop_low = 0;
+      drop_high = 0;
+      lines_received = 0;
+    end
+    written = base_written + lines_received;
+    if (sts_lines_written !== 16'(written)) begin
+      fail($sformatf("%s: sts_lines_written = %0d, expected %0d", label, sts_lines_written, written));
+    end
+    dropped = int'(sts_lines_dropped) - base_dropped;
+    if (dropped < drop_low || dropped > drop_high) begin
+      fail($sformatf("%s: sts_lines_dropped rose by %0d, expected %0d to %0d", label, dropped, drop_low, drop_high));
+    end
+    if (sts_crc_errors !== 16'(base_crc + crc_expected)) begin
+      fail($sformatf("%s: sts_crc_errors = %0d, expected %0d", label, sts_crc_errors, base_crc + crc_expected));
+    end
+    if (sts_header_errors !== 16'(base_header + header_expected)) begin
+      fail($sformatf("%s: sts_header_errors = %0d, expected %0d", label, sts_header_errors,
+                     base_header + header_expected));
+    end
+    if (int'(sts_deskew_errors) < base_deskew + deskew_low || int'(sts_deskew_errors) > base_deskew + deskew_high) begin
+      fail($sformatf("%s: sts_deskew_errors = %0d, expected %0d to %0d", label, sts_deskew_errors,
+                     base_deskew + deskew_low, base_deskew + deskew_high));
+    end
+    if (sts_overflow !== 4'b0000) fail($sformatf("%s: sts_overflow = %b", label, sts_overflow));
+    if (sts_busy !== 1'b0) fail($sformatf("%s: sts_busy still high", label));
+    if (lines_received > 0 && !busy_seen) fail($sformatf("%s: sts_busy never rose while lines arrived", label));
+
+    // configuration
+    if (config_vector() !== config_expected(config_plan)) begin
+      fail($sformatf("%s: cfg_* = %h, expected %h", label, config_vector(), config_expected(config_plan)));
+    end
+    if (updates_seen != updates_expected) begin
+      fail($sformatf("%s: cfg_update pulsed %0d times, expected %0d", label, updates_seen, updates_expected));
+    end
+
+    $display("INFO %0.3f ns %s settled: written %0d dropped %0d crc %0d header %0d deskew %0d", $realtime, label,
+             sts_lines_written, sts_lines_dropped, sts_crc_errors, sts_header_errors, sts_deskew_errors);
+    base_written = int'(sts_lines_written);
+    base_dropped = int'(sts_lines_dropped);
+    base_crc = int'(sts_crc_errors);
+    base_header = int'(sts_header_errors);
+    base_deskew = int'(sts_deskew_errors);
+    lines_received = 0;
+    drop_low = 0;
+    drop_high = 0;
+    crc_expected = 0;
+    header_expected = 0;
+    deskew_low = 0;
+    deskew_high = 0;
+    clear_pending = 0;
+    busy_seen = 0;
+    lb_mode = saved_mode;
+  endtask
+
+  // BURSTS
+  function automatic Burst new_burst();
+    Burst burst;
+    burst = new(burst_ids, config_plan);
+    burst_ids++;
+    return burst;
+  endfunction
+
+  function automatic LineExp add_line(Burst burst, int fmt, int arrive, int counted);
+    packet_opts_t opts;
+    opts = default_opts();
+    opts.sync_type = burst.sync_type_next();
+    line_ids++;
+    return burst.add_line(fmt, line_ids, arrive, counted, 5760, opts);
+  endfunction
+
+  function automatic LineExp add_line_opts(Burst burst, int fmt, int arrive, int counted, packet_opts_t opts);
+    line_ids++;
+    return burst.add_line(fmt, line_ids, arrive, counted, 5760, opts);
+  endfunction
+
+  function automatic LineExp add_compressed(Burst burst, int byte_count, int arrive, int counted);
+    packet_opts_t opts;
+    opts = default_opts();
+    opts.sync_type = burst.sync_type_next();
+    line_ids++;
+    return burst.add_line(FMT_COMPRESSED, line_ids, arrive, counted, byte_count, opts);
+  endfunction
+
+  function automatic void add_dcs(Burst burst, logic [7:0] command, logic [31:0] parameters, int count,
+                                  bit bad_crc);
+    logic [7:0] bytes [$];
+    bytes.push_back(command);
+    for (int i = 0; i < count; i++) bytes.push_back(parameters[8 * (count - 1 - i) +: 8]);
+    burst.add_dcs(bytes, bad_crc);
+  endfunction
+
+  // Start offsets in words: one trio at 0, another at the given skew, the rest between.
+  task automatic skew_spread(real total, bit at_most, output real skew [TRIOS], output int modes [TRIOS]);
+    int first;
+    int last;
+    first = $urandom_range(0, TRIOS - 1);
+    last = (first + $urandom_range(1, TRIOS - 1)) % TRIOS;
+    for (int k = 0; k < TRIOS; k++) begin
+      skew[k] = total * $urandom_range(0, 1000) / 1000.0;
+      modes[k] = ROUND_NEAREST;
+    end
+    skew[first] = 0.0;
+    skew[last] = total;
+    modes[first] = at_most ? ROUND_LATE : ROUND_EARLY;
+    modes[last] = at_most ? ROUND_EARLY : ROUND_LATE;
+  endtask
+
+  task automatic small_skew(real total, output real skew [TRIOS], output int modes [TRIOS]);
+    for (int k = 0; k < TRIOS; k++) begin
+      skew[k] = total * $urandom_range(0, 1000) / 1000.0;
+      modes[k] = ROUND_NEAREST;
+    end
+  endtask
+
+  function automatic void load_burst(Burst burst);
+    for (int k = 0; k < TRIOS; k++) begin
+      int lock;
+      fe[k].load(burst.words[k], burst.scramble, burst.end_post[k]);
+      lock = burst.lock_item[k];
+      if (lock < 0) begin
+        lock = 0;
+        while (lock < burst.words[k].size() && item_kind(burst.words[k][lock]) != ITEM_SYNC) lock++;
+      end
+      if (fe[k].lock_symbol != WORD_SYMBOLS * lock) begin
+        fail($sformatf("stimulus: trio %0d of burst %0d would lock at symbol %0d, not on item %0d", k, burst.id,
+                       fe[k].lock_symbol, lock));
+      end
+    end
+  endfunction
+
+  task automatic arm_trio(int trio, real target, int mode, bit now);
+    fe[trio].arm(target, mode, $urandom_range(0, 2), now);
+  endtask
+
+  task automatic wait_started();
+    while (!front_end_started()) @(posedge core_clk);
+  endtask
+
+  function automatic real measured_skew();
+    real low;
+    real high;
+    low = fe[0].sync_time;
+    high = fe[0].sync_time;
+    for (int k = 1; k < TRIOS; k++) begin
+      if (fe[k].sync_time < low) low = fe[k].sync_time;
+      if (fe[k].sync_time > high) high = fe[k].sync_time;
+    end
+    return (high - low) / (RCLK_PERIOD_NS / 2.0);
+  endfunction
+
+  // Sends a burst on all four trios with the given start offsets in words and returns once all have started.
+  task automatic send(Burst burst, real skew [TRIOS], int modes [TRIOS]);
+    real start;
+    wait_front_end();
+    load_burst(burst);
+    submit(burst);
+    start = $realtime + LEAD_NS;
+    for (int k = 0; k < TRIOS; k++) arm_trio(k, start + skew[k] * RCLK_PERIOD_NS / 2.0, modes[k], 0);
+    wait_started();
+    $display("INFO %0.3f ns burst %0d started, skew %0.2f words", $realtime, burst.id, measured_skew());
+  endtask
+
+  task automatic send_plain(Burst burst, real total);
+    real skew [TRIOS];
+    int modes [TRIOS];
+    small_skew(total, skew, modes);
+    send(burst, skew, modes);
+  endtask
+
+  // Sends a burst that starts at the next rclk edge of every trio.
+  task automatic send_now(Burst burst);
+    wait_front_end();
+    load_burst(burst);
+    submit(burst);
+    for (int k = 0; k < TRIOS; k++) arm_trio(k, $realtime, ROUND_NEAREST, 1);
+    wait_started();
+    $display("INFO %0.3f ns burst %0d started at once, skew %0.2f words", $realtime, burst.id, measured_skew());
+  endtask
+
+  task automatic wait_rclk(int trio, int count);
+    repeat (count) begin
+      case (trio)
+        0: @(posedge rclk[0]);
+        1: @(posedge rclk[1]);
+        2: @(posedge rclk[2]);
+        default: @(posedge rclk[3]);
+      endcase
+    end
+  endtask
+
+  task automatic wait_until(real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // RESETS
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_rclk_n = '0;
+    clocks_on = 1;
+    #(15.0 + $urandom_range(0, 3000) / 1000.0);
+    monitor_on = 1;
+    for (int k = 0; k < TRIOS; k++) begin
+      #($urandom_range(0, 2000) / 1000.0);
+      rst_rclk_n[k] = 1'b1;
+    end
+    #($urandom_range(0, 3000) / 1000.0);
+    rst_core_n = 1'b1;
+    #(30.0);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    Burst burst;
+    real skew [TRIOS];
+    int modes [TRIOS];
+    real lowest;
+    burst = new_burst();
+    for (int i = 0; i < 6; i++) void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    skew_spread(SKEW_ACCEPTED_WORDS, 1, skew, modes);
+    send(burst, skew, modes);
+    if (measured_skew() < SKEW_ACCEPTED_WORDS - 0.5 || measured_skew() > SKEW_ACCEPTED_WORDS) begin
+      fail($sformatf("stimulus: skew %0.2f words, wanted %0d", measured_skew(), SKEW_ACCEPTED_WORDS));
+    end
+    settle("workload");
+
+    // Rate at the front-end pins: 16 bits times the words from the first sync to the post word, over
+    // their span. It equals the rate at which the core takes the words only when every line arrives
+    // intact, which settle checked above.
+    lowest = 1.0e9;
+    for (int k = 0; k < TRIOS; k++) begin
+      real rate;
+      rate = 16.0 * fe[k].word_count / (fe[k].end_time - fe[k].sync_time);
+      $display("INFO trio %0d: %0d words in %0.3f ns, %0.3f Gb/s", k, fe[k].word_count,
+               fe[k].end_time - fe[k].sync_time, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    if (errors == 0) $display("FIGURE trio_gbps %0.3f", lowest);
+  endtask
+
+  task automatic test_skew();
+    Burst burst;
+    real skew [TRIOS];
+    int modes [TRIOS];
+
+    // exactly the tolerated skew
+    for (int i = 0; i < 4; i++) begin
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      burst.finish();
+      skew_spread(SKEW_ACCEPTED_WORDS, 1, skew, modes);
+      #($urandom_range(0, 5000) / 1000.0);
+      send(burst, skew, modes);
+    end
+    settle("skew at the tolerated limit");
+
+    // beyond the error band
+    for (int i = 0; i < 2; i++) begin
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+      burst.deskew_low = 1;
+      burst.deskew_high = 2;
+      burst.finish();
+      skew_spread(SKEW_REJECTED_WORDS + 1, 0, skew, modes);
+      send(burst, skew, modes);
+      settle("skew beyond the band");
+    end
+
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 8.0);
+    settle("after skew errors");
+  endtask
+
+  task automatic test_early_end();
+    Burst burst;
+    int trio;
+    int shortfall [2];
+    shortfall[0] = 200;
+    shortfall[1] = 12;
+    for (int i = 0; i < 2; i++) begin
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES));
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      trio = $urandom_range(0, TRIOS - 1);
+      repeat (shortfall[i]) void'(burst.words[trio].pop_back());
+
+      // The first case lowers fe_active without a post word, the second sends the post early.
+      burst.end_post[trio] = (i == 1);
+      burst.finish();
+      $display("INFO trio %0d ends %0d words early", trio, shortfall[i]);
+      send_plain(burst, 8.0);
+      settle("early end");
+
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      burst.finish();
+      send_plain(burst, 8.0);
+      settle("after an early end");
+    end
+  endtask
+
+  task automatic test_sync();
+    Burst burst;
+    LineExp line;
+    FrontEnd probe;
+    int tries;
+
+    // corrupted first sync on trio 2, burst opening with a short packet
+    probe = new(0);
+    tries = 0;
+    do begin
+      burst = new_burst();
+      burst.add_short(8'h21, 16'($urandom_range(0, 65535)));
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE));
+      burst.finish();
+      burst.words[2][0] = make_item(ITEM_RAW, 15618);     // symbols 3,0,4,4,4,4,3
+      burst.lock_item[2] = 4;
+      probe.load(burst.words[2], burst.scramble, 1);
+      tries++;
+    end while (probe.lock_symbol != 4 * WORD_SYMBOLS && tries < 20);
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    send_plain(burst, 6.0);
+    settle("corrupted first sync");
+
+    // trio 2 misses its first sync and locks on the sync before header copy 2
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    burst.words[2].delete(0);
+    burst.lock_item[2] = 3;
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    send_plain(burst, 6.0);
+    settle("missing first sync");
+
+    // last data word of every trio ends in symbol 3 right before the post word
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    line_ids++;
+    void'(burst.add_line_tail3(line_ids, 5758));
+    burst.finish();
+    for (int k = 0; k < TRIOS; k++) begin
+      int last;
+      last = burst.words[k][burst.words[k].size() - 2];
+      if (item_kind(last) != ITEM_DATA || word_symbol(item_value(last), 6) != 3) begin
+        fail($sformatf("stimulus: trio %0d last data word %h does not end in symbol 3", k, item_value(last)));
+      end
+    end
+    send_plain(burst, 8.0);
+    settle("symbol 3 before the post word");
+  endtask
+
+  task automatic test_header_crc();
+    Burst burst;
+    packet_opts_t opts;
+
+    burst = new_burst();
+    opts = default_opts();
+    opts.bad_copy1 = 4'b0001 << $urandom_range(0, 3);
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES, opts));
+    opts = default_opts();
+    opts.bad_copy1 = 4'b1111;
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES, opts));
+    opts = default_opts();
+    opts.bad_crc = 1;
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES, opts));
+    burst.add_other_long(8'h29, 100, 0);
+    burst.add_other_long(8'h19, 64, 1);
+    opts = default_opts();
+    opts.length_delta = 1;
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES, opts));
+    burst.crc_errors++;
+    opts = default_opts();
+    opts.length_delta = -1;
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES, opts));
+    burst.crc_errors++;
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 8.0);
+    settle("header copy and payload errors");
+
+    // no good header copy on trio 3: header error, burst aborted
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    opts = default_opts();
+    opts.bad_copy1 = 4'b1000;
+    opts.bad_copy2 = 4'b1000;
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE, opts));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    burst.header_errors = 1;
+    burst.finish();
+    send_plain(burst, 8.0);
+    settle("no good header copy");
+
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 8.0);
+    settle("after a header error");
+  endtask
+
+  task automatic test_formats();
+    Burst burst;
+    LineExp lines [$];
+    bit dropped;
+
+    // RGB888 with blanking packets between the lines
+    burst = new_burst();
+    for (int i = 0; i < 4; i++) begin
+      void'(add_line(burst, FMT_RGB888, ARRIVE_MUST, COUNT_YES));
+      burst.add_other_long((i % 2) ? 8'h09 : 8'h19, 1600, 0);
+    end
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("RGB888 with blanking");
+
+    // RGB888 back to back: the read port falls behind and drops from about the eleventh line
+    burst = new_burst();
+    for (int i = 0; i < 13; i++) begin
+      lines.push_back(add_line(burst, FMT_RGB888, (i < 8) ? ARRIVE_MUST : ARRIVE_MAY, COUNT_YES));
+    end
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("RGB888 back to back");
+    if (int'(sts_lines_dropped) == 0) fail("RGB888 back to back dropped no line");
+
+    // compressed lines, one short
+    burst = new_burst();
+    void'(add_compressed(burst, 5760, ARRIVE_MUST, COUNT_YES));
+    void'(add_compressed(burst, 1000 + $urandom_range(0, 2000), ARRIVE_MUST, COUNT_YES));
+    void'(add_compressed(burst, 5760, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("compressed");
+  endtask
+
+  task automatic test_dcs();
+    Burst burst;
+
+    // every register
+    burst = new_burst();
+    add_dcs(burst, 8'h36, $urandom, 1, 0);
+    add_dcs(burst, 8'h3A, $urandom, 1, 0);
+    add_dcs(burst, 8'h2A, $urandom, 4, 0);
+    add_dcs(burst, 8'h2B, $urandom, 4, 0);
+    add_dcs(burst, 8'h44, $urandom, 2, 0);
+    add_dcs(burst, 8'h51, $urandom, 4, 0);                // two extra bytes
+    add_dcs(burst, 8'h53, $urandom, 1, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("DCS writes to every register");
+
+    // writes that change nothing, and two writes to one register
+    burst = new_burst();
+    add_dcs(burst, 8'h2A, $urandom, 2, 0);
+    add_dcs(burst, 8'h99, $urandom, 4, 0);
+    add_dcs(burst, 8'h51, $urandom, 2, 1);
+    add_dcs(burst, 8'h36, 0, 0, 0);
+    add_dcs(burst, 8'h44, $urandom, 2, 0);
+    add_dcs(burst, 8'h44, $urandom, 2, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("DCS writes without effect");
+
+    // status clear
+    burst = new_burst();
+    add_dcs(burst, 8'hB1, 32'h01, 1, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("status clear");
+
+    // scrambling on, then scrambled bursts with several sync types
+    burst = new_burst();
+    add_dcs(burst, 8'hB0, 32'h01, 1, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("scrambling on");
+
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.add_short(8'h21, 16'($urandom));
+    add_dcs(burst, 8'h51, $urandom, 2, 0);
+    burst.add_other_long(8'h29, 40, 0);
+    void'(add_compressed(burst, 2000, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("scrambled burst");
+
+    burst = new_burst();
+    burst.add_short(8'h01, 16'($urandom));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    add_dcs(burst, 8'hB0, 32'h00, 1, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("scrambling off");
+
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("plain burst after scrambling");
+  endtask
+
+  task automatic test_backpressure();
+    Burst burst;
+
+    // random ready: the first three lines find free slots, later ones may be dropped
+    lb_mode = LB_RANDOM;
+    burst = new_burst();
+    for (int i = 0; i < 5; i++) begin
+      void'(add_line(burst, FMT_RGB101010, (i < 3) ? ARRIVE_MUST : ARRIVE_MAY, COUNT_YES));
+    end
+    burst.finish();
+    send_plain(burst, 10.0);
+    wait_front_end();
+    settle("random lb_ready");
+
+    // ready held low: one slot is held for reading and the fourth line finds no free slot
+    lb_mode = LB_LOW;
+    burst = new_burst();
+    for (int i = 0; i < 4; i++) begin
+      void'(add_line(burst, FMT_RGB101010, (i < 3) ? ARRIVE_MUST : ARRIVE_NEVER, COUNT_YES));
+    end
+    burst.finish();
+    send_plain(burst, 10.0);
+    wait_front_end();
+    repeat (200) @(posedge core_clk);
+    if (lb_valid !== 1'b1) fail("lb_valid low while lines wait and lb_ready is low");
+    lb_mode = LB_RANDOM;
+    settle("lb_ready held low");
+  endtask
+
+  task automatic test_shortburst();
+    Burst burst;
+    int early;
+    real release_time;
+    logic [15:0] value;
+    for (int i = 0; i < 2; i++) begin
+      early = $urandom_range(0, TRIOS - 1);
+      #($urandom_range(0, 3000) / 1000.0);
+      rst_core_n = 1'b0;
+      expect_core_reset();
+      #(20.0);
+
+      // A short DCS burst that trio early starts before rst_core_n is released and the others after it.
+      burst = new_burst();
+      add_dcs(burst, 8'h51, $urandom, 2, 0);
+      burst.finish();
+      burst.config_effective = 0;
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      load_burst(burst);
+      submit(burst);
+      arm_trio(early, $realtime, ROUND_NEAREST, 1);
+      while (!fe[early].running) @(posedge core_clk);
+      wait_rclk(early, 2);
+      #($urandom_range(0, 2300) / 1000.0);
+      rst_core_n = 1'b1;
+      release_time = $realtime;
+      #(6 * RCLK_PERIOD_NS);
+      for (int k = 0; k < TRIOS; k++) begin
+        if (k != early) arm_trio(k, $realtime, ROUND_NEAREST, 1);
+      end
+      wait_started();
+      $display("INFO %0.3f ns trio %0d started before the release at %0.3f ns", $realtime, early, release_time);
+      settle("short burst missed by one trio");
+
+      burst = new_burst();
+      value = 16'($urandom);
+      add_dcs(burst, 8'h51, {16'h0, value}, 2, 0);
+      burst.finish();
+      send_plain(burst, 6.0);
+      settle("next burst alone");
+    end
+  endtask
+
+  // One reset alone in the middle of the second line of a burst. A long hold ends after the burst,
+  // and the next burst then starts at the first rclk edge after the release.
+  task automatic reset_event(int which, bit long_hold);
+    Burst burst;
+    LineExp second;
+    real start;
+    real stop;
+    real assert_time;
+    int trio;
+    string label;
+    label = (which == 0) ? "rst_core_n" : $sformatf("rst_rclk%0d_n", which - 1);
+    trio = (which == 0) ? $urandom_range(0, TRIOS - 1) : which - 1;
+
+    burst = new_burst();
+    void'(add_compressed(burst, 1600 + $urandom_range(0, 400), (which == 0) ? ARRIVE_MAY : ARRIVE_MUST, COUNT_NO));
+    second = add_line(burst, FMT_RGB101010, ARRIVE_NEVER, (which == 0) ? COUNT_NO : COUNT_YES);
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    if (which != 0) begin
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+    end
+    burst.finish();
+    send_plain(burst, 8.0);
+    start = fe[trio].item_time(second.first_item);
+    stop = fe[trio].item_time(second.last_item);
+    assert_time = start + (stop - start) * $urandom_range(300, 700) / 1000.0;
+    wait_until(assert_time);
+    if (which == 0) begin
+      rst_core_n = 1'b0;
+      expect_core_reset();
+    end else begin
+      rst_rclk_n[trio] = 1'b0;
+    end
+    $display("INFO %0.3f ns %s asserted", $realtime, label);
+
+    if (long_hold) begin
+      wait_front_end();
+      #(1.0 + $urandom_range(0, 4000) / 1000.0);
+    end else begin
+      #(3.0 + $urandom_range(0, 27000) / 1000.0);
+    end
+    if (which == 0) begin
+      rst_core_n = 1'b1;
+    end else begin
+      rst_rclk_n[trio] = 1'b1;
+    end
+    $display("INFO %0.3f ns %s released", $realtime, label);
+
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    if (long_hold) begin
+      send_now(burst);
+    end else begin
+      send_plain(burst, 8.0);
+    end
+    settle($sformatf("%s %s", label, long_hold ? "held past the burst" : "in mid-burst"));
+  endtask
+
+  task automatic test_resets();
+    for (int i = 0; i < 2; i++) begin
+      for (int which = 0; which <= TRIOS; which++) begin
+        reset_event(which, (i + which) % 2 == 1);
+      end
+    end
+  endtask
+
+  task automatic test_phases();
+    Burst burst;
+    for (int i = 0; i < 3; i++) begin
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      burst.finish();
+      send_plain(burst, SKEW_ACCEPTED_WORDS / 2);
+    end
+    settle("drifting rclk phases");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  // MAIN
+  initial begin
+    clocks_on = 0;
+    rst_core_n = 1'b0;
+    rst_rclk_n = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_period = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    dump_states = $test$plusargs("dump");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int k = 0; k < TRIOS; k++) begin
+      fe[k] = new(k);
+      rclk_period[k] = RCLK_PERIOD_NS;
+      rclk_phase[k] = $urandom_range(0, 2332) / 1000.0;
+    end
+
+    // The phases test runs the rclks up to 0.4% off nominal so that their phases drift.
+    if (test_name == "phases") begin
+      for (int k = 0; k < TRIOS; k++) begin
+        rclk_period[k] = RCLK_PERIOD_NS * (1.0 + ($urandom_range(0, 800) - 400.0) / 100000.0);
+        fe[k].period = to_ps_grid(rclk_period[k]);
+      end
+    end
+    for (int k = 0; k < TRIOS; k++) begin
+      fe[k].period = to_ps_grid(rclk_period[k]);
+      $display("INFO rclk%0d period %0.3f ns phase %0.3f ns", k, fe[k].period, rclk_phase[k]);
+    end
+    $display("INFO test %s, core_clk %0.3f ns, EB_ENTRIES %0d, skew accepted %0d words, rejected beyond %0d words",
+             test_name, core_period, EB_ENTRIES, SKEW_ACCEPTED_WORDS, SKEW_REJECTED_WORDS);
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "skew": test_skew();
+      "early_end": test_early_end();
+      "sync": test_sync();
+      "header_crc": test_header_crc();
+      "formats": test_formats();
+      "dcs": test_dcs();
+      "backpressure": test_backpressure();
+      "shortburst": test_shortburst();
+      "phases": test_phases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
 endmodule
