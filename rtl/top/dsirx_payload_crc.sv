@@ -100,9 +100,17 @@ module dsirx_payload_crc (
     end
   end
 
+  // When the payload ends at byte 7 of a word, the high CRC byte comes in the
+  // next word, which has no payload bytes. The tail of the word before is then
+  // kept for stage 2.
   always_ff @(posedge clk) begin
-    tail_data <= word_bytes[2] ? word_data[55:32] : word_data[23:0];
-    tail_bytes <= word_bytes[1:0];
+    if (word_valid & (word_first | (word_bytes != '0))) begin
+      tail_data <= word_bytes[2] ? word_data[55:32] : word_data[23:0];
+      tail_bytes <= word_bytes[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     tail_received <= received_crc;
     tail_dcs <= packet_dcs;
   end
