@@ -330,6 +330,8 @@ module dsirx_top_tb;
   logic reset_seen_before;
   logic [143:0] config_seen;
   bit overflow_reported;
+  logic [15:0] written_seen;
+  int first_word_due;                 // cycles left for the first word of a completed line
 
   initial begin
     monitor_on = 0;
@@ -340,6 +342,8 @@ module dsirx_top_tb;
     reset_seen_before = 1'b0;
     config_seen = '0;
     overflow_reported = 0;
+    written_seen = '0;
+    first_word_due = 0;
   end
 
   function automatic logic [143:0] config_vector();
@@ -436,10 +440,29 @@ module dsirx_top_tb;
           overflow_reported = 1;
         end
         if (sts_busy === 1'b1) busy_seen = 1;
+
+        // A line found complete by sts_lines_written while the read port is idle must show its first
+        // word within 12 cycles; the counter can only lag the completion, so this is never stricter.
+        if (first_word_due > 0) begin
+          if (lb_valid === 1'b1) begin
+            first_word_due = 0;
+          end else if (lb_mode != LB_HIGH) begin
+            first_word_due = 0;
+          end else begin
+            first_word_due--;
+            if (first_word_due == 0) fail("first word of a completed line not valid within 12 cycles");
+          end
+        end
+        if (sts_lines_written > written_seen && !reset_seen_before && lb_valid !== 1'b1 && rx_count == 0 &&
+            lb_mode == LB_HIGH) begin
+          first_word_due = 12;
+        end
       end else begin
         rx_count = 0;
         hold_valid = 0;
+        first_word_due = 0;
       end
+      written_seen = sts_lines_written;
       config_seen = config_now;
     end
   end
@@ -663,7 +686,8 @@ module dsirx_top_tb;
     start = $realtime + LEAD_NS;
     for (int k = 0; k < TRIOS; k++) arm_trio(k, start + skew[k] * RCLK_PERIOD_NS / 2.0, modes[k], 0);
     wait_started();
-    $display("INFO %0.3f ns burst %0d started, skew %0.2f words", $realtime, burst.id, measured_skew());
+    $display("INFO %0.3f ns burst %0d started, skew %0.2f words, first words at %0.3f %0.3f %0.3f %0.3f ns", $realtime,
+             burst.id, measured_skew(), fe[0].sync_time, fe[1].sync_time, fe[2].sync_time, fe[3].sync_time);
   endtask
 
   task automatic send_plain(Burst burst, real total);
