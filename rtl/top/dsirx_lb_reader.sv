@@ -56,21 +56,12 @@ module dsirx_lb_reader (
   logic [2:0][2:0] shifted;
   logic [2:0][2:0] queue_next;
 
-  always_comb begin
-    shifted[0] = pop ? queue[1] : queue[0];
-    shifted[1] = pop ? queue[2] : queue[1];
-    shifted[2] = pop ? 3'd0 : queue[2];
-    queue_next = shifted;
-    if (complete_valid) begin
-      if (shifted[0] == 3'd0) begin
-        queue_next[0] = complete_slot;
-      end else if (shifted[1] == 3'd0) begin
-        queue_next[1] = complete_slot;
-      end else begin
-        queue_next[2] = complete_slot;
-      end
-    end
-  end
+  assign shifted[0] = pop ? queue[1] : queue[0];
+  assign shifted[1] = pop ? queue[2] : queue[1];
+  assign shifted[2] = pop ? 3'd0 : queue[2];
+  assign queue_next[0] = (complete_valid && shifted[0] == 3'd0) ? complete_slot : shifted[0];
+  assign queue_next[1] = (complete_valid && shifted[0] != 3'd0 && shifted[1] == 3'd0) ? complete_slot : shifted[1];
+  assign queue_next[2] = (complete_valid && shifted[1] != 3'd0) ? complete_slot : shifted[2];
 
   // READ STATE
   logic transfer;
@@ -176,7 +167,7 @@ module dsirx_lb_reader (
   end
 
   // READ CONTRACT
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (credit <= 3'd4);
       assert (!(skid_push && skid_count == 2'd3 && !skid_pop));

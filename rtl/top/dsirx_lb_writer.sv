@@ -113,7 +113,7 @@ module dsirx_lb_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       if (rst_n && written[b]) begin
         assert (written_age[b] <= 6'd5);
@@ -122,7 +122,7 @@ module dsirx_lb_writer (
   end
 
   // LINE CONTRACT
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && word_first) begin
       assert (slot == 3'd0 && bank == 3'b001 && row == 8'd0);
     end

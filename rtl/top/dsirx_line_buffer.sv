@@ -143,7 +143,7 @@ module dsirx_line_buffer (
   end
 
   // PORT CONTRACT
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert ((write_enable & read_enable) == 9'd0);
     end

@@ -190,7 +190,7 @@ module dsirx_unpack (
   end
 
   // PAYLOAD CONTRACT
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && pay_valid) begin
       assert (pay_count >= 4'd1 && pay_count <= 4'd8);
       assert (pay_last || pay_count == 4'd8);
