@@ -188,7 +188,7 @@ module dsirx_trio
   logic [EB_ENTRIES-1:0]    write_enable;
   logic [POSITION_BITS-1:0] write_gray;
   logic [POSITION_BITS-1:0] read_gray;
-  logic [INDEX_BITS-1:0]    read_index;
+  logic [EB_ENTRIES-1:0]    read_select;
   logic [39:0]              read_data;
   logic                     overflow;
 
@@ -209,20 +209,18 @@ module dsirx_trio
   );
 
   dsirx_trio_eb_array #(
-    .ENTRIES(EB_ENTRIES),
-    .INDEX_BITS(INDEX_BITS)
+    .ENTRIES(EB_ENTRIES)
   ) u_eb_array (
     .rclk(rclk),
     .scan_en(scan_en),
     .write_enable(write_enable),
     .write_data(entry),
-    .read_index(read_index),
+    .read_select(read_select),
     .read_data(read_data)
   );
 
   dsirx_trio_eb_read #(
     .ENTRIES(EB_ENTRIES),
-    .INDEX_BITS(INDEX_BITS),
     .POSITION_BITS(POSITION_BITS),
     .GRAY_OFFSET(GRAY_OFFSET)
   ) u_eb_read (
@@ -232,7 +230,7 @@ module dsirx_trio
     .write_gray(write_gray),
     .overflow(overflow),
     .read_data(read_data),
-    .read_index(read_index),
+    .read_select(read_select),
     .read_gray(read_gray),
     .eb_data(eb_data),
     .eb_tag(eb_tag),

@@ -1,17 +1,16 @@
 // Elastic-buffer storage: one clock-gated flip-flop entry per position.
 module dsirx_trio_eb_array #(
-  parameter int ENTRIES = 48,
-  parameter int INDEX_BITS = 6
+  parameter int ENTRIES = 48
 ) (
   // WRITE SIDE
-  input  logic                  rclk,
-  input  logic                  scan_en,
-  input  logic [ENTRIES-1:0]    write_enable,
-  input  logic [39:0]           write_data,
+  input  logic               rclk,
+  input  logic               scan_en,
+  input  logic [ENTRIES-1:0] write_enable,
+  input  logic [39:0]         write_data,
 
   // READ SIDE
-  input  logic [INDEX_BITS-1:0] read_index,
-  output logic [39:0]           read_data
+  input  logic [ENTRIES-1:0] read_select,    // one-hot
+  output logic [39:0]         read_data
 );
 
   logic [39:0] storage [ENTRIES];
@@ -36,8 +35,14 @@ module dsirx_trio_eb_array #(
   end
 
   // READ MUX
-  // The index is a core_clk register; an entry is stable for at least two
-  // core cycles before its write pointer is seen on the read side.
-  assign read_data = storage[read_index];
+  // The select is a one-hot core_clk register, so the mux is a single AND-OR
+  // tree with no decoder. An entry is stable for at least two core cycles
+  // before its write pointer is seen on the read side.
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_data = read_data | (storage[i] & {40{read_select[i]}});
+    end
+  end
 
 endmodule

@@ -1,7 +1,6 @@
-// Elastic-buffer read side with first-word-fall-through head registers.
+// Elastic-buffer read side with first-word-fall-through head register.
 module dsirx_trio_eb_read #(
   parameter int ENTRIES = 48,
-  parameter int INDEX_BITS = 6,
   parameter int POSITION_BITS = 7,
   parameter int GRAY_OFFSET = 16
 ) (
@@ -11,7 +10,7 @@ module dsirx_trio_eb_read #(
   input  logic [POSITION_BITS-1:0] write_gray,     // rclk domain
   input  logic                     overflow,       // rclk domain
   input  logic [39:0]              read_data,
-  output logic [INDEX_BITS-1:0]    read_index,
+  output logic [ENTRIES-1:0]       read_select,
   output logic [POSITION_BITS-1:0] read_gray,
   output logic [15:0]              eb_data,
   output logic [3:0]               eb_tag,
@@ -54,105 +53,123 @@ module dsirx_trio_eb_read #(
   end
 
   // PREFETCH
-  // One entry is fetched from the storage into its own register, so the
-  // storage mux never lies on a path that eb_rd_en selects.
+  // Whole entries are fetched into a ring of four words whenever two words
+  // are free, counting as if nothing were read this cycle. The storage mux
+  // therefore never lies on a path that eb_rd_en selects.
   logic [POSITION_BITS-1:0] fetch_position;
-  logic [19:0]              fetch_first;
-  logic [19:0]              fetch_second;
-  logic                     fetch_valid;
-  logic                     fetch_ready;
+  logic [POSITION_BITS-1:0] fetch_gray;
+  logic [POSITION_BITS-1:0] fetch_next;
   logic                     fetch;
-  logic                     move;
+  logic [19:0]              ring [4];
+  logic                     ring_pair;        // pair written by the next fetch
+  logic [1:0]               ring_head;        // oldest word in the ring
+  logic [2:0]               ring_count;
 
-  // Head queue, head first: words held and their count as a thermometer.
-  logic [19:0] head;
-  logic [19:0] second;
-  logic [19:0] third;
-  logic        count_one;
-  logic        count_two;
-  logic        count_three;
-
-  assign fetch_ready = (to_gray(fetch_position) != write_gray_seen);
-  assign move = fetch_valid && !count_two;
-  assign fetch = fetch_ready && (!fetch_valid || move);
+  assign fetch = (fetch_gray != write_gray_seen) && (ring_count <= 3'd2);
+  assign fetch_next = (fetch_position == LAST) ? FIRST : fetch_position + 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (hold) begin
       fetch_position <= FIRST;
-      read_index <= '0;
-      fetch_valid <= 1'b0;
-    end else begin
-      if (fetch) begin
-        fetch_position <= (fetch_position == LAST) ? FIRST : fetch_position + 1'b1;
-        read_index <= (read_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
-      end
-      fetch_valid <= fetch || (fetch_valid && !move);
+      fetch_gray <= to_gray(FIRST);
+      read_select <= ENTRIES'(1);
+      ring_pair <= 1'b0;
+    end else if (fetch) begin
+      fetch_position <= fetch_next;
+      fetch_gray <= to_gray(fetch_next);
+      read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+      ring_pair <= !ring_pair;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (fetch) begin
-      fetch_first <= read_data[19:0];
-      fetch_second <= read_data[39:20];
+    if (fetch && !ring_pair) begin
+      ring[0] <= read_data[19:0];
+      ring[1] <= read_data[39:20];
+    end
+    if (fetch && ring_pair) begin
+      ring[2] <= read_data[19:0];
+      ring[3] <= read_data[39:20];
     end
   end
 
-  // HEAD QUEUE
+  // HEAD
   // Both outcomes of every register that eb_rd_en touches are ready before
   // it arrives; it only selects between them at the D pins.
+  logic [19:0] head;
+  logic        head_valid;
+  logic [19:0] ring_word;
+  logic        ring_any;
+  logic        load_stay;
   logic [19:0] head_stay;
   logic [19:0] head_take;
-  logic [19:0] second_stay;
-  logic [19:0] second_take;
-  logic [2:0]  count_stay;
-  logic [2:0]  count_take;
+  logic        valid_stay;
+  logic        valid_take;
+  logic [1:0]  ring_head_stay;
+  logic [1:0]  ring_head_take;
+  logic [2:0]  ring_count_stay;
+  logic [2:0]  ring_count_take;
   logic [6:0]  fill_stay;
   logic [6:0]  fill_take;
 
+  assign ring_word = ring[ring_head];
+  assign ring_any = (ring_count != 3'd0);
+  assign load_stay = !head_valid && ring_any;
+
   always_comb begin
-    head_stay = (count_one || !move) ? head : fetch_first;
-    head_take = count_two ? second : fetch_first;
-    second_stay = count_two ? second : (count_one ? fetch_first : fetch_second);
-    second_take = count_three ? third : fetch_second;
-    count_stay = {count_three || (move && count_one), count_two || move, count_one || move};
-    count_take = {1'b0, count_three || move, count_two || move};
-    fill_stay = eb_fill + (arrival ? 7'd2 : 7'd0);
+    head_stay = load_stay ? ring_word : head;
+    head_take = ring_any ? ring_word : head;
+    valid_stay = head_valid || ring_any;
+    valid_take = ring_any;
+    ring_head_stay = ring_head + {1'b0, load_stay};
+    ring_head_take = ring_head + {1'b0, ring_any};
+    ring_count_stay = ring_count + {fetch, 1'b0} - {2'b00, load_stay};
+    ring_count_take = ring_count + {fetch, 1'b0} - {2'b00, ring_any};
+    fill_stay = eb_fill + {5'd0, arrival, 1'b0};
     fill_take = arrival ? eb_fill + 7'd1 : eb_fill - 7'd1;
-    if (!count_one) begin
+    if (!head_valid) begin
       head_take = head_stay;
-      second_take = second_stay;
-      count_take = count_stay;
+      valid_take = valid_stay;
+      ring_head_take = ring_head_stay;
+      ring_count_take = ring_count_stay;
       fill_take = fill_stay;
     end
     if (hold) begin
       head_stay = '0;
       head_take = '0;
-      count_stay = '0;
-      count_take = '0;
+      valid_stay = 1'b0;
+      valid_take = 1'b0;
+      ring_head_stay = '0;
+      ring_head_take = '0;
+      ring_count_stay = '0;
+      ring_count_take = '0;
       fill_stay = '0;
       fill_take = '0;
     end
   end
 
+  // The select sits in its own module, which synthesis keeps, so that no
+  // logic is folded in behind eb_rd_en.
   logic read_taken;
+  logic take_read;
+  logic stay_read;
 
-  always_ff @(posedge core_clk) begin
-    head <= eb_rd_en ? head_take : head_stay;
-    second <= eb_rd_en ? second_take : second_stay;
-    {count_three, count_two, count_one} <= eb_rd_en ? count_take : count_stay;
-    eb_fill <= eb_rd_en ? fill_take : fill_stay;
-    read_taken <= eb_rd_en ? count_one && !hold : 1'b0;
-  end
+  assign take_read = head_valid && !hold;
+  assign stay_read = 1'b0;
 
-  always_ff @(posedge core_clk) begin
-    if (!count_two) begin
-      third <= fetch_second;
-    end
-  end
+  dsirx_trio_late_register #(
+    .WIDTH(34)
+  ) u_late (
+    .clk(core_clk),
+    .select(eb_rd_en),
+    .take({head_take, valid_take, ring_head_take, ring_count_take, fill_take, take_read}),
+    .stay({head_stay, valid_stay, ring_head_stay, ring_count_stay, fill_stay, stay_read}),
+    .q({head, head_valid, ring_head, ring_count, eb_fill, read_taken})
+  );
 
   assign eb_data = head[15:0];
   assign eb_tag = head[19:16];
-  assign eb_avail = count_one;
+  assign eb_avail = head_valid;
 
   // READ POINTER
   // An entry is freed when both its words are read; the pointer follows the
