@@ -152,7 +152,6 @@ module dsirx_top_tb;
   // FRONT END
   // Every trio launches its states at a fresh delay of 0.15 to 1.05 ns after its own rclk edge.
   FrontEnd fe [TRIOS];
-  bit dump_states;
 
   for (genvar k = 0; k < TRIOS; k++) begin : g_front_end
     initial begin
@@ -171,7 +170,6 @@ module dsirx_top_tb;
         fe_state[k] <= #(launch) states;
         fe_active[k] <= #(launch) active;
         /* verilator lint_on ZERODLY */
-        if (dump_states) $display("FE %0d %0d %h", k, active, states);
       end
     end
   end
@@ -274,13 +272,7 @@ module dsirx_top_tb;
   endfunction
 
   function automatic void submit(Burst burst);
-    if (dump_states) $display("SCR %0d", burst.scramble);
     foreach (burst.lines[i]) begin
-      if (dump_states) begin
-        bit [63:0] h; h = 0;
-        foreach (burst.lines[i].data[j]) h = h ^ ((burst.lines[i].data[j] & burst.lines[i].mask[j]) + 64'(j));
-        $display("EXP %0d %0d %0d %h", burst.lines[i].id, burst.id, burst.lines[i].arrive, h);
-      end
       if (burst.lines[i].arrive == ARRIVE_NEVER) begin
         forbidden.push_back(burst.lines[i]);
         account_missing(burst.lines[i]);
@@ -366,12 +358,18 @@ module dsirx_top_tb;
         found = i;
         break;
       end
-      if (expected[i].arrive == ARRIVE_MUST) break;
     end
     lines_received++;
+
+    // A later expected line: every line passed over is missing, which only a line that may be dropped can be.
     if (found >= 0) begin
       for (int i = 0; i < found; i++) begin
-        account_missing(expected[0]);
+        if (expected[0].arrive == ARRIVE_MUST) begin
+          fail($sformatf("line %0d of burst %0d is missing: line %0d arrived in its place", expected[0].id,
+                         expected[0].burst_id, expected[found - i].id));
+        end else begin
+          account_missing(expected[0]);
+        end
         expected.pop_front();
       end
       $display("INFO %0.3f ns line %0d received", $realtime, expected[0].id);
@@ -380,8 +378,7 @@ module dsirx_top_tb;
     end
     foreach (forbidden[i]) begin
       if (forbidden[i].compare(rx_words, bad)) begin
-        fail($sformatf("line %0d arrived, but it must not (burst %0d)", forbidden[i].id,
-                       forbidden[i].burst_id));
+        fail($sformatf("line %0d arrived, but it must not (burst %0d)", forbidden[i].id, forbidden[i].burst_id));
         return;
       end
     end
@@ -390,8 +387,8 @@ module dsirx_top_tb;
       return;
     end
     void'(expected[0].compare(rx_words, bad));
-    fail($sformatf("line %0d differs first at word %0d: %h, expected %h under mask %h",
-                   expected[0].id, bad, rx_words[bad], expected[0].data[bad], expected[0].mask[bad]));
+    fail($sformatf("line %0d differs first at word %0d: %h, expected %h under mask %h", expected[0].id, bad,
+                   rx_words[bad], expected[0].data[bad], expected[0].mask[bad]));
     expected.pop_front();
   endfunction
 
@@ -1205,7 +1202,6 @@ module dsirx_top_tb;
     scan_in = '0;
     core_period = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    dump_states = $test$plusargs("dump");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", core_period));
     for (int k = 0; k < TRIOS; k++) begin
