@@ -11,7 +11,6 @@ module dsirx_lb_writer (
   input  logic             word_first,
   input  logic             word_commit,
   input  logic             word_abort,
-  input  logic [4:0]       word_age,
 
   // SLOTS
   input  logic [2:0]       read_busy,       // slots queued for or held by the reader
@@ -21,7 +20,8 @@ module dsirx_lb_writer (
   // WRITE REQUEST
   output logic [2:0]       write_slot,      // one-hot, slot whose addresses the writer drives
   output logic [8:0]       write_enable,    // index 3*slot+bank
-  output logic [2:0][7:0]  write_row,
+  output logic [7:0]       write_row,       // row of banks 1 and 2
+  output logic [7:0]       write_row_bank0,
   output logic [2:0][63:0] write_data,
 
   // EVENTS
@@ -58,9 +58,8 @@ module dsirx_lb_writer (
     end
   end
 
-  assign write_row[0] = bank[2] ? row + 8'd1 : row;
-  assign write_row[1] = row;
-  assign write_row[2] = row;
+  assign write_row = row;
+  assign write_row_bank0 = bank[2] ? row + 8'd1 : row;
   assign write_slot = line_slot;
 
   always_comb begin
@@ -99,37 +98,16 @@ module dsirx_lb_writer (
     end
   end
 
-  // LATENCY SHADOW
-  // A byte must be written at most six edges after it entered the payload
-  // registers. The age below is that of the SRAM input registers, which
-  // write at the next edge.
-  logic [2:0]      written;
-  logic [2:0][5:0] written_age;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      written[b] <= rst_n && bank_write[b] && line_slot != 3'd0;
-      written_age[b] <= bank[b] ? {1'b0, word_age} + 6'd1 : 6'd2;
-    end
-  end
-
-  always @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      if (rst_n && written[b]) begin
-        assert (written_age[b] <= 6'd5);
-      end
-    end
-  end
-
   // LINE CONTRACT
   always @(posedge clk) begin
     if (rst_n && word_first) begin
       assert (slot == 3'd0 && bank == 3'b001 && row == 8'd0);
     end
-    for (int b = 0; b < 3; b++) begin
-      if (rst_n && bank_write[b] && line_slot != 3'd0) begin
-        assert (write_row[b] < 8'd240);
-      end
+    if (rst_n && bank_write[0] && line_slot != 3'd0) begin
+      assert (write_row_bank0 < 8'd240);
+    end
+    if (rst_n && (bank_write[1] || bank_write[2]) && line_slot != 3'd0) begin
+      assert (write_row < 8'd240);
     end
   end
 

@@ -38,7 +38,6 @@ module dsirx_line_buffer (
   logic        word_first;
   logic        word_commit;
   logic        word_abort;
-  logic [4:0]  word_age;
 
   dsirx_unpack u_unpack (
     .clk(clk),
@@ -57,8 +56,7 @@ module dsirx_line_buffer (
     .word1(word1),
     .word_first(word_first),
     .word_commit(word_commit),
-    .word_abort(word_abort),
-    .word_age(word_age)
+    .word_abort(word_abort)
   );
 
   // WRITER
@@ -67,7 +65,8 @@ module dsirx_line_buffer (
   logic [2:0]       read_busy;
   logic [2:0]       write_slot;
   logic [8:0]       write_enable;
-  logic [2:0][7:0]  write_row;
+  logic [7:0]       write_row;
+  logic [7:0]       write_row_bank0;
   logic [2:0][63:0] write_data;
 
   dsirx_lb_writer u_writer (
@@ -80,13 +79,13 @@ module dsirx_line_buffer (
     .word_first(word_first),
     .word_commit(word_commit),
     .word_abort(word_abort),
-    .word_age(word_age),
     .read_busy(read_busy),
     .complete_valid(complete_valid),
     .complete_slot(complete_slot),
     .write_slot(write_slot),
     .write_enable(write_enable),
     .write_row(write_row),
+    .write_row_bank0(write_row_bank0),
     .write_data(write_data),
     .line_written(line_written),
     .line_dropped(line_dropped)
@@ -112,8 +111,11 @@ module dsirx_line_buffer (
 
   // SRAM INPUT REGISTERS
   // Write data is held once per bank and shared by the three slots, because
-  // only the writer's slot has its write pin set.
+  // only the writer's slot has its write pin set. Banks 1 and 2 of a slot
+  // always use the same row, so they share an address register.
   logic [2:0][63:0] bank_data;
+  logic [2:0][7:0]  address_bank0;
+  logic [2:0][7:0]  address_bank12;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,15 +129,17 @@ module dsirx_line_buffer (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      for (int b = 0; b < 3; b++) begin
-        sram_address[3*s+b] <= write_slot[s] ? write_row[b] : read_row;
-      end
+      address_bank0[s] <= write_slot[s] ? write_row_bank0 : read_row;
+      address_bank12[s] <= write_slot[s] ? write_row : read_row;
     end
     bank_data <= write_data;
   end
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
+      sram_address[3*s] = address_bank0[s];
+      sram_address[3*s+1] = address_bank12[s];
+      sram_address[3*s+2] = address_bank12[s];
       for (int b = 0; b < 3; b++) begin
         sram_write_data[3*s+b] = bank_data[b];
       end

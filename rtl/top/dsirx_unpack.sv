@@ -20,8 +20,7 @@ module dsirx_unpack (
   output logic [63:0] word1,
   output logic        word_first,
   output logic        word_commit,
-  output logic        word_abort,
-  output logic [4:0]  word_age      // edges since the oldest byte of word0 left the payload registers
+  output logic        word_abort
 );
 
   localparam logic [1:0] FORMAT_RGB888 = 2'd0;
@@ -30,7 +29,8 @@ module dsirx_unpack (
 
   logic [14:0] residual_length;     // one-hot, nibbles held from earlier words
   logic [55:0] residual;
-  logic [3:0]  residual_age;
+  logic [3:0]  residual_age;         // edges since the residual entered the payload registers
+  logic [4:0]  word_age;             // the same for the oldest byte of word0
 
   // BYTE MASK
   logic [63:0] data;
@@ -178,8 +178,11 @@ module dsirx_unpack (
     endcase
   end
 
-  // LATENCY SHADOW
-  // These registers feed only the assertions and are removed by synthesis.
+  // LATENCY CHECK
+  // A byte must be written at most six edges after it entered the payload
+  // registers. Every line word is written exactly two edges after it leaves
+  // this stage, so word0 may be at most four edges old here. The age
+  // registers feed only the assertion and are removed by synthesis.
   always_ff @(posedge clk) begin
     if (pay_valid) begin
       residual_age <= 4'd1;
@@ -187,6 +190,12 @@ module dsirx_unpack (
       residual_age <= residual_age + 4'd1;
     end
     word_age <= residual_length[0] ? 5'd1 : {1'b0, residual_age} + 5'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && word_valid) begin
+      assert (word_age <= 5'd4);
+    end
   end
 
   // PAYLOAD CONTRACT
