@@ -354,6 +354,7 @@ class Top:
         self.cfg = dict(CFG_RESET)
         self.sts = {name: 0 for name in STATUS_NAMES}
         self.cfg_updates = 0
+        self.overflow = 0
         self.lines = []
         self.packets = []
 
@@ -395,6 +396,16 @@ class Top:
             if outcome:
                 return outcome
         return "incomplete"
+
+    def forced_abort(self, cause, packets):
+        """A burst aborted by the bench (EB overflow or a trio reset) in its first pixel line."""
+        self.count("deskew_errors")
+        if any(packet.data_id in PIXEL_TYPES for packet in packets):
+            self.count("lines_dropped")
+        if cause["cause"] == "overflow":
+            for trio in cause["trios"]:
+                self.overflow |= 1 << trio
+        return cause["cause"]
 
     def abort(self, counter, reason):
         self.count(counter)
@@ -486,6 +497,7 @@ class Top:
         elif body[0] == 0xB1:
             if parameters[0] & 1:
                 self.sts = {name: 0 for name in STATUS_NAMES}
+                self.overflow = 0
         else:
             width = size // len(names)
             for i, name in enumerate(names):
@@ -552,30 +564,36 @@ def ends_in_three(packets, scramble_enable):
 
 
 def apply_faults(words, faults, trio):
-    """Per-trio faults on the scrambled wire words; returns symbols and the post count."""
+    """Per-trio faults on the scrambled wire words."""
     cut = 0
     symbol_faults = []
+    absent = False
     for fault in faults:
         if fault["trio"] != trio:
             continue
+        absent = absent or fault.get("absent", False)
         if "xor" in fault:
             kind, value = words[fault["word"]]
             words[fault["word"]] = (kind, value ^ fault["xor"])
         if "position" in fault:
             symbol_faults.append(fault)
         cut = max(cut, fault.get("end_early_words", 0))
-    return symbol_faults, cut
+    return symbol_faults, cut, absent
 
 
 def build_burst(burst, packets, trio, rng, scramble_enable):
     words = burst_words(packets, trio, scramble_enable)
-    symbol_faults, cut = apply_faults(words, burst.get("faults", []), trio)
+    symbol_faults, cut, absent = apply_faults(words, burst.get("faults", []), trio)
+    if absent:
+        return []
     offsets = burst.get("offset") or [rng.randrange(14) for _ in range(TRIOS)]
     skews = burst.get("skew_words", [0] * TRIOS)
-    lead = 7 + offsets[trio] + 7 * skews[trio]
     posts = 0 if cut else burst.get("post_words", 1)
     if cut:
         words = words[:len(words) - cut]
+    if burst.get("end_on_cycle"):
+        offsets = [(-7 * (len(words) + posts + 1)) % 14] * TRIOS
+    lead = 7 + offsets[trio] + 7 * skews[trio]
     symbols = burst_symbols(words, lead, posts)
     for fault in symbol_faults:
         index = lead + 7 * fault["word"] + fault["position"]
@@ -614,7 +632,10 @@ def run_case(case, out=None):
             for active, bits in block:
                 receivers[trio].cycle(active, bits, scramble_enable)
             cycles[trio] = receivers[trio].words[first:]
-        outcomes.append(top.burst(cycles))
+        if "bench_abort" in burst:
+            outcomes.append(top.forced_abort(burst["bench_abort"], packets))
+        else:
+            outcomes.append(top.burst(cycles))
     if out:
         write_case(out, stimulus, receivers, top, outcomes)
     return top, receivers, outcomes
@@ -636,8 +657,21 @@ def write_case(out, stimulus, receivers, top, outcomes):
             file.write(f"cfg_{name} {value:x}\n")
         for name, value in top.sts.items():
             file.write(f"sts_{name} {value:x}\n")
-        file.write("sts_overflow 0\n")
+        file.write(f"sts_overflow {top.overflow:x}\n")
         file.write("bursts " + " ".join(outcomes) + "\n")
+
+
+def expectations_hold(expect, top, outcomes):
+    results = {"bursts": outcomes, "lines": len(top.lines), "cfg_update": top.cfg_updates,
+               "sts_overflow": top.overflow}
+    results.update({f"sts_{name}": value for name, value in top.sts.items()})
+    results.update({f"cfg_{name}": value for name, value in top.cfg.items()})
+    good = True
+    for name, value in expect.items():
+        if results.get(name) != value:
+            print(f"expected {name} {value}, model gives {results.get(name)}")
+            good = False
+    return good
 
 
 # SELF-TEST
@@ -790,8 +824,8 @@ def main():
             print(f"case error: {error}, inside the deskew band where either outcome is legal")
             return 1
         print("bursts:", " ".join(outcomes))
-        print("lines:", len(top.lines), "sts:", top.sts, "cfg_update:", top.cfg_updates)
-        return 0
+        print("lines:", len(top.lines), "sts:", top.sts, "overflow:", top.overflow, "cfg_update:", top.cfg_updates)
+        return 0 if expectations_hold(case.get("expect", {}), top, outcomes) else 1
     parser.print_help()
     return 1
 
