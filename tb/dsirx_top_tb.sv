@@ -18,7 +18,6 @@ module dsirx_top_tb;
   real core_period;
   real rclk_period [TRIOS];
   real rclk_phase [TRIOS];
-  bit clocks_on;
   int seed;
 
   // DUT PORTS
@@ -120,10 +119,10 @@ module dsirx_top_tb;
     return $rtoi(value * 1000.0 + 0.5) / 1000.0;
   endfunction
 
-  initial begin : core_clock
+  // Started from the main process once the periods and phases are drawn, so that no clock depends
+  // on a bench variable that a gate-level run may fill at random.
+  task automatic run_core_clock();
     real high;
-    core_clk = 1'b0;
-    wait (clocks_on);
     high = to_ps_grid(core_period / 2.0);
     forever begin
       core_clk = 1'b1;
@@ -131,23 +130,19 @@ module dsirx_top_tb;
       core_clk = 1'b0;
       #(to_ps_grid(core_period) - high);
     end
-  end
+  endtask
 
-  for (genvar k = 0; k < TRIOS; k++) begin : g_rclk
-    initial begin
-      real high;
-      rclk[k] = 1'b0;
-      wait (clocks_on);
-      #(rclk_phase[k]);
-      high = to_ps_grid(rclk_period[k] / 2.0);
-      forever begin
-        rclk[k] = 1'b1;
-        #(high);
-        rclk[k] = 1'b0;
-        #(to_ps_grid(rclk_period[k]) - high);
-      end
+  task automatic run_rclk(int trio);
+    real high;
+    #(rclk_phase[trio]);
+    high = to_ps_grid(rclk_period[trio] / 2.0);
+    forever begin
+      rclk[trio] = 1'b1;
+      #(high);
+      rclk[trio] = 1'b0;
+      #(to_ps_grid(rclk_period[trio]) - high);
     end
-  end
+  endtask
 
   // FRONT END
   // Every trio launches its states at a fresh delay of 0.15 to 1.05 ns after its own rclk edge.
@@ -547,7 +542,10 @@ module dsirx_top_tb;
       fail($sformatf("%s: sts_deskew_errors = %0d, expected %0d to %0d", label, sts_deskew_errors,
                      base_deskew + deskew_low, base_deskew + deskew_high));
     end
-    if (sts_overflow !== 4'b0000) fail($sformatf("%s: sts_overflow = %b", label, sts_overflow));
+    if (sts_overflow !== 4'b0000 && !overflow_reported) begin
+      fail($sformatf("%s: sts_overflow = %b", label, sts_overflow));
+      overflow_reported = 1;
+    end
     if (sts_busy !== 1'b0) fail($sformatf("%s: sts_busy still high", label));
     if (lines_received > 0 && !busy_seen) fail($sformatf("%s: sts_busy never rose while lines arrived", label));
 
@@ -723,7 +721,13 @@ module dsirx_top_tb;
   task automatic start_up();
     rst_core_n = 1'b0;
     rst_rclk_n = '0;
-    clocks_on = 1;
+    fork
+      run_core_clock();
+      run_rclk(0);
+      run_rclk(1);
+      run_rclk(2);
+      run_rclk(3);
+    join_none
     #(15.0 + $urandom_range(0, 3000) / 1000.0);
     monitor_on = 1;
     for (int k = 0; k < TRIOS; k++) begin
@@ -1195,7 +1199,8 @@ module dsirx_top_tb;
 
   // MAIN
   initial begin
-    clocks_on = 0;
+    core_clk = 1'b0;
+    rclk = '0;
     rst_core_n = 1'b0;
     rst_rclk_n = '0;
     scan_en = 1'b0;
