@@ -1,2 +1,55 @@
 include = "signoff/dsirx_top.limits.toml"
 design = "designs/dsirx_top.json"
+
+[files]
+synth = "build/dsirx_top/synth/1_2_yosys.v"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dsirx_trio"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dsirx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dsirx_top.sdc"]
+
+# Shift mode keeps the functional port budgets against its 10 ns clocks.
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+input_ns = [0.15, 1.05]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "lb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+load_ff = 5.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+load_ff = 5.0
+
+# Clocks, resets and scan ports.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

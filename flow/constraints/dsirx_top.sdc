@@ -1,0 +1,111 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. The flow runs without one, at the
+# functional periods and with scan_en free, so that repair also sees the shift
+# paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# CLOCKS
+set core_period 1000
+set rclk_period 2333
+if {$mode eq "shift"} {
+  set core_period 10000
+  set rclk_period 10000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+foreach trio {0 1 2 3} {
+  create_clock -name rclk$trio -period $rclk_period [get_ports rclk$trio]
+  set_clock_uncertainty -setup 70 [get_clocks rclk$trio]
+  set_clock_uncertainty -hold 8 [get_clocks rclk$trio]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The line-buffer SRAM has a typical view only, so its delays get 10% both ways.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE SETTINGS
+# Functional mode holds the scan multiplexers and the clock gates' test enables
+# on their functional inputs.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift mode holds scan_en high and every reset released, so that every chain
+# shifts through scan flops only.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports {rst_core_n rst_rclk*_n}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# FRONT END
+# Each front end launches on its own rclk and its window is given at the pins,
+# so the rclk insertion counts against it. In shift mode the capture registers
+# take their scan inputs, and the front end is timed from the mean arrival like
+# every other port.
+foreach trio {0 1 2 3} {
+  set front_end [get_ports "fe${trio}_state\[*\] fe${trio}_active"]
+  if {$mode eq "shift"} {
+    set launch [at_mean_arrival rclk$trio]
+  } else {
+    set launch [list -clock rclk$trio]
+  }
+  set_input_delay {*}$launch -min 150 $front_end
+  set_input_delay {*}$launch -max 1050 $front_end
+}
+
+# LINE-BUFFER READ PORT
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 400 [get_ports lb_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports lb_ready]
+set_output_delay {*}$core_outside -max 400 [get_ports {lb_valid lb_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {lb_valid lb_data[*]}]
+
+# CONFIGURATION AND STATUS
+set_output_delay {*}$core_outside -max 550 [get_ports {cfg_* sts_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {cfg_* sts_*}]
+
+# SCAN
+# Chain 6K+c belongs to partition K, on rclkK for c = 0 to 4 and on core_clk
+# for c = 5. Chains 24 to 26 are the top's own, on core_clk. Half of the
+# period is left outside in every mode.
+for {set chain 0} {$chain < 27} {incr chain} {
+  set trio [expr {$chain / 6}]
+  if {$chain < 24 && $chain % 6 < 5} {
+    set outside [at_mean_arrival rclk$trio]
+    set half [expr {$rclk_period / 2}]
+  } else {
+    set outside $core_outside
+    set half [expr {$core_period / 2}]
+  }
+  set_input_delay {*}$outside -max $half [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $half [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# RESETS
+# The reset ports are asynchronous. rst_core_n reaches the clear pins of the
+# top's reset synchroniser and, like each rst_rclkK_n, a partition that
+# synchronises it itself. Both are bounded like a crossing, with no hold check.
+set reset_ports [get_ports {rst_core_n rst_rclk*_n}]
+set_max_delay 700 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
