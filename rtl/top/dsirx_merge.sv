@@ -256,7 +256,10 @@ module dsirx_merge
                 state <= PARSE_SYNC2;
             end else begin
               header_error <= 1'b1;
-              state <= word_sync ? PARSE_SKIP : PARSE_IDLE;
+              if (word_sync)
+                state <= PARSE_SKIP;
+              else
+                state <= PARSE_IDLE;
             end
           end
 
@@ -266,7 +269,10 @@ module dsirx_merge
               state <= PARSE_HEADER2;
             end else begin
               header_error <= 1'b1;
-              state <= word_data ? PARSE_SKIP : PARSE_IDLE;
+              if (word_data)
+                state <= PARSE_SKIP;
+              else
+                state <= PARSE_IDLE;
             end
           end
 
@@ -285,7 +291,10 @@ module dsirx_merge
               end
             end else begin
               header_error <= 1'b1;
-              state <= word_sync ? PARSE_SKIP : PARSE_IDLE;
+              if (word_sync)
+                state <= PARSE_SKIP;
+              else
+                state <= PARSE_IDLE;
             end
           end
 
@@ -297,7 +306,10 @@ module dsirx_merge
               end_short <= 1'b1;
               line_active <= 1'b0;
               line_open <= 1'b0;
-              state <= word_sync ? PARSE_HEADER1 : PARSE_IDLE;
+              if (word_sync)
+                state <= PARSE_HEADER1;
+              else
+                state <= PARSE_IDLE;
               header_index <= '0;
             end
           end
@@ -311,14 +323,20 @@ module dsirx_merge
             end else begin
               end_good <= packet_long;
               line_commit <= line_open;
-              state <= word_sync ? PARSE_HEADER1 : PARSE_IDLE;
+              if (word_sync)
+                state <= PARSE_HEADER1;
+              else
+                state <= PARSE_IDLE;
               header_index <= '0;
             end
           end
 
           default: begin
             if (word_marker) begin
-              state <= word_sync ? PARSE_HEADER1 : PARSE_IDLE;
+              if (word_sync)
+                state <= PARSE_HEADER1;
+              else
+                state <= PARSE_IDLE;
               header_index <= '0;
             end
           end
@@ -328,22 +346,18 @@ module dsirx_merge
   end
 
   // HEADER REGISTERS
-  always_ff @(posedge clk) begin
-    for (int trio = 0; trio < 4; trio++) begin
-      if (word_data & (state == PARSE_HEADER1)) begin
-        if (header_index == 2'd0)
-          header_id[trio] <= in_data[trio];
-        if (header_index == 2'd1)
-          header_count[trio] <= in_data[trio];
-        if (header_index == 2'd2)
-          copy1_good[trio] <= in_tag[trio][0];
-      end
-      if (word_data & (state == PARSE_HEADER2) & ~copy1_good[trio]) begin
-        if (header_index == 2'd0)
-          header_id[trio] <= in_data[trio];
-        if (header_index == 2'd1)
-          header_count[trio] <= in_data[trio];
-      end
+  for (genvar trio = 0; trio < 4; trio++) begin : g_header
+    logic take;
+
+    assign take = word_data & ((state == PARSE_HEADER1) | ((state == PARSE_HEADER2) & ~copy1_good[trio]));
+
+    always_ff @(posedge clk) begin
+      if (take & (header_index == 2'd0))
+        header_id[trio] <= in_data[trio];
+      if (take & (header_index == 2'd1))
+        header_count[trio] <= in_data[trio];
+      if (word_data & (state == PARSE_HEADER1) & (header_index == 2'd2))
+        copy1_good[trio] <= in_tag[trio][0];
     end
   end
 

@@ -42,35 +42,36 @@ module dsirx_payload_crc (
     return crc;
   endfunction
 
-  function automatic logic [15:0][MATRIX_INPUTS-1:0] crc_matrix(input int bytes);
-    logic [15:0][MATRIX_INPUTS-1:0] matrix;
+  // Output bit o uses bits 80o+79 to 80o of a matrix, data in the upper 64.
+  function automatic logic [16*MATRIX_INPUTS-1:0] crc_matrix(input int bytes);
+    logic [16*MATRIX_INPUTS-1:0] matrix;
     logic [15:0] column;
     matrix = '0;
     for (int input_index = 0; input_index < 16; input_index++) begin
       column = crc_serial(16'(1) << input_index, 64'd0, bytes);
       for (int output_index = 0; output_index < 16; output_index++)
-        matrix[output_index][input_index] = column[output_index];
+        matrix[output_index * MATRIX_INPUTS + input_index] = column[output_index];
     end
     for (int input_index = 0; input_index < 8 * bytes; input_index++) begin
       column = crc_serial(16'd0, 64'(1) << input_index, bytes);
       for (int output_index = 0; output_index < 16; output_index++)
-        matrix[output_index][16 + input_index] = column[output_index];
+        matrix[output_index * MATRIX_INPUTS + 16 + input_index] = column[output_index];
     end
     return matrix;
   endfunction
 
-  function automatic logic [15:0] crc_apply(input logic [15:0][MATRIX_INPUTS-1:0] matrix, input logic [15:0] state, input logic [63:0] data);
+  function automatic logic [15:0] crc_apply(input logic [16*MATRIX_INPUTS-1:0] matrix, input logic [15:0] state, input logic [63:0] data);
     logic [15:0] result;
     for (int output_index = 0; output_index < 16; output_index++)
-      result[output_index] = ^(matrix[output_index] & {data, state});
+      result[output_index] = ^(matrix[output_index * MATRIX_INPUTS +: MATRIX_INPUTS] & {data, state});
     return result;
   endfunction
 
-  localparam logic [15:0][MATRIX_INPUTS-1:0] MATRIX_1 = crc_matrix(1);
-  localparam logic [15:0][MATRIX_INPUTS-1:0] MATRIX_2 = crc_matrix(2);
-  localparam logic [15:0][MATRIX_INPUTS-1:0] MATRIX_3 = crc_matrix(3);
-  localparam logic [15:0][MATRIX_INPUTS-1:0] MATRIX_4 = crc_matrix(4);
-  localparam logic [15:0][MATRIX_INPUTS-1:0] MATRIX_8 = crc_matrix(8);
+  localparam logic [16*MATRIX_INPUTS-1:0] MATRIX_1 = crc_matrix(1);
+  localparam logic [16*MATRIX_INPUTS-1:0] MATRIX_2 = crc_matrix(2);
+  localparam logic [16*MATRIX_INPUTS-1:0] MATRIX_3 = crc_matrix(3);
+  localparam logic [16*MATRIX_INPUTS-1:0] MATRIX_4 = crc_matrix(4);
+  localparam logic [16*MATRIX_INPUTS-1:0] MATRIX_8 = crc_matrix(8);
 
   // STAGE 1: WHOLE WORDS AND LOW HALVES
   // A word of 8 bytes is taken at once. A shorter word (only the last of a
