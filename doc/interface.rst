@@ -187,7 +187,8 @@ packet, and ``cfg_update`` pulses high for one cycle at the same edge.
      - \-
 
 ``cfg_update`` is a one-cycle pulse (reset 0) at every register write,
-including a status clear.
+including a write of 0xB1 with any parameter byte. Only bit 0 = 1 clears the
+status.
 
 When two writes to one register arrive in one burst, they take effect in
 packet order and the later value stays. A status clear in the same cycle as a

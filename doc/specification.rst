@@ -127,7 +127,15 @@ and the current 14 symbols. The first match fixes the word boundary (lock). From
 then on, sync and post words are recognised only on that boundary, so a data
 word that ends in symbol 3 followed by the post word is read as data and post,
 never as a sync word one symbol early. The lock is lost on a coding error or an
-unexpected control word, and the burst then ends.
+unexpected control word, and the burst then ends. Before lock, coding errors are
+ignored, and between bursts the wire states are not looked at.
+
+A burst is new only if ``fe_active`` was sampled low after the partition's
+``rclk`` reset was asserted, or after the EB's write side was last held in
+reset. The capture registers sample ``fe_active`` during reset too, so a burst
+whose ``fe_active`` rises in the first ``rclk`` cycle after a reset port is
+released is received, while a burst already in progress when the reset came is
+ignored to its end.
 
 Packet
 ------
@@ -353,11 +361,17 @@ synchroniser cycle, so it decides with a wait timer. The timer runs from the
 cycle in which the first burst-start head is present while idle, and a deskew
 error is raised when it reaches WAIT = ((``EB_ENTRIES`` - 12) x 7) div 6 core
 cycles (42 at 48 entries) before all four heads are burst starts. At the
-nominal trio rate of 6/7 words per core cycle that is ``EB_ENTRIES`` - 12 words,
-which lies with at least 3 cycles to spare beyond the observation error of
-about 3.3 cycles on each side of the band: every skew up to ``EB_ENTRIES`` - 16
-words is accepted and every skew beyond ``EB_ENTRIES`` - 8 words raises a
-deskew error. The band relies on the nominal ``rclk`` frequency.
+nominal trio rate of 6/7 words per core cycle that is ``EB_ENTRIES`` - 12 words.
+The top observes each start to within one entry (2.33 ns) and one core cycle,
+about 3.3 cycles in all. At 48 entries the largest accepted skew of 32 words
+takes 37.3 cycles, so it is seen by cycle 40.7 at the latest, 1.3 cycles before
+the timer expires. The smallest erroneous skew of 40 words takes 46.7 cycles
+and is seen no earlier than cycle 43.3, 1.3 cycles after expiry. Every skew up
+to ``EB_ENTRIES`` - 16 words is therefore accepted and every skew beyond
+``EB_ENTRIES`` - 8 words raises a deskew error. The band relies on the nominal
+``rclk`` frequency. A burst skewed beyond the band counts one or two deskew
+errors, because the late trio's burst start can arrive after the flush and
+start a second wait, which expires in turn.
 
 A burst is aborted on any of these, and each counts one deskew error except the
 header case, which counts a header error:
@@ -372,11 +386,17 @@ header case, which counts a header error:
 
 On an abort every EB is flushed to the next burst start: each trio discards its
 current burst-start head if it has one, and the idle rule then discards every
-word up to the next burst start. A line being written is dropped and counted.
+word up to the next burst start. A line is being written from its first payload
+word to its completion, and only such a line is dropped and counted by an
+abort.
 A burst ends normally when the four words of one common read are end words.
 
 Header and payload
 ------------------
+
+The data type is bits 5:0 of the data identifier, and the virtual channel in
+bits 7:6 is ignored. A packet is long when bits 3:0 of the data type are 0x9 to
+0xE, as in DSI, and short otherwise. A short packet has no payload words.
 
 For each trio the top takes header copy 1 if its header-good tag is set, else
 copy 2 if its tag is set. The four headers taken must be equal. The payload

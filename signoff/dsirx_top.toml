@@ -53,3 +53,6 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
