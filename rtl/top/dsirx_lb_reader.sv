@@ -161,7 +161,7 @@ module dsirx_lb_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && (land || !skid_empty)) begin
+    if (output_free) begin
       lb_data <= skid_empty ? land_data : skid_head;
     end
   end

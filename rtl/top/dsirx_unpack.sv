@@ -27,10 +27,10 @@ module dsirx_unpack (
   localparam logic [1:0] FORMAT_RGB101010 = 2'd1;
   localparam logic [1:0] FORMAT_COMPRESSED = 2'd2;
 
-  logic [14:0] residual_length;     // one-hot, nibbles held from earlier words
+  logic [14:0] residual_length;   // one-hot, nibbles held from earlier words
   logic [55:0] residual;
-  logic [3:0]  residual_age;         // edges since the residual entered the payload registers
-  logic [4:0]  word_age;             // the same for the oldest byte of word0
+  logic [3:0]  residual_age;      // edges since the residual entered the payload registers
+  logic [4:0]  word_age;          // the same for the oldest byte of word0
 
   // BYTE MASK
   logic [63:0] data;
@@ -95,8 +95,8 @@ module dsirx_unpack (
   assign word1_101010 = pack(stream_101010[29:15]);
 
   // WORDS OUT
-  // A full word leaves one pair of words only when the residual reaches a
-  // whole pixel pair, and the last word of a line also flushes a partial pair.
+  // Word1 is valid when the residual and a full word together hold two pixel
+  // pairs, or when the last word of a line leaves a partial second pair.
   logic pair_888;
   logic pair_101010;
 
@@ -165,17 +165,15 @@ module dsirx_unpack (
     case (pay_format)
       FORMAT_RGB888: begin
         word0 <= word0_888;
-        word1 <= word1_888;
       end
       FORMAT_RGB101010: begin
         word0 <= word0_101010;
-        word1 <= word1_101010;
       end
       default: begin
         word0 <= data;
-        word1 <= word1_101010;
       end
     endcase
+    word1 <= (pay_format == FORMAT_RGB888) ? word1_888 : word1_101010;
   end
 
   // LATENCY CHECK
