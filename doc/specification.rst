@@ -287,7 +287,9 @@ the first sync word of a burst to its end are written.
 The word boundary is fixed by the first sync word, which is therefore always
 the first word of its entry. When a burst ends in the middle of an entry, the
 second word is a filler word, which the top reads and discards. ``fe_active`` falling without a post word
-gives an end word with tag[0] = 1. After an end word the partition writes
+gives an end word with tag[0] = 1. A post word whose symbols all arrived while
+``fe_active`` was high is a post word (tag[0] = 0), even when it is aligned
+after ``fe_active`` has fallen. After an end word the partition writes
 nothing until the next burst starts.
 
 Both pointers count entries over 2 x ``EB_ENTRIES`` positions, one lap more than
@@ -359,14 +361,15 @@ A skew of up to ``EB_ENTRIES`` - 16 words between the trios' burst starts is
 always accepted. The top sees skew only to within one entry and one
 synchroniser cycle, so it decides with a wait timer. The timer runs from the
 cycle in which the first burst-start head is present while idle, and a deskew
-error is raised when it reaches WAIT = ((``EB_ENTRIES`` - 12) x 7) div 6 core
-cycles (42 at 48 entries) before all four heads are burst starts. At the
+error is raised when it reaches WAIT = ((``EB_ENTRIES`` - 12) x 7 + 3) div 6
+core cycles (42 at 48 entries) before all four heads are burst starts. At the
 nominal trio rate of 6/7 words per core cycle that is ``EB_ENTRIES`` - 12 words.
 The top observes each start to within one entry (2.33 ns) and one core cycle,
 about 3.3 cycles in all. At 48 entries the largest accepted skew of 32 words
 takes 37.3 cycles, so it is seen by cycle 40.7 at the latest, 1.3 cycles before
 the timer expires. The smallest erroneous skew of 40 words takes 46.7 cycles
-and is seen no earlier than cycle 43.3, 1.3 cycles after expiry. Every skew up
+and is seen no earlier than cycle 43.3, 1.3 cycles after expiry. Over the range
+of 32 to 52 entries the rounding leaves at least 0.8 cycles on each side. Every skew up
 to ``EB_ENTRIES`` - 16 words is therefore accepted and every skew beyond
 ``EB_ENTRIES`` - 8 words raises a deskew error. The band relies on the nominal
 ``rclk`` frequency. A burst skewed beyond the band counts one or two deskew
@@ -382,13 +385,22 @@ header case, which counts a header error:
 - at a packet start, a trio has no good header copy (header error), or the
   headers taken from the four trios differ;
 - an EB is empty while another holds more than ``EB_ENTRIES`` - 12 words;
-- a partition raises its overflow status or holds its EB in reset.
+- a partition's ``sts_overflow`` rises, or a partition holds its EB in reset.
+  The overflow status stays high until that trio's next burst start, so only
+  its rising edge is a cause, once.
 
 On an abort every EB is flushed to the next burst start: each trio discards its
 current burst-start head if it has one, and the idle rule then discards every
 word up to the next burst start. A line is being written from its first payload
 word to its completion, and only such a line is dropped and counted by an
 abort.
+
+The abort is decided from the top input registers and acts one cycle later.
+The words read in the cycle in which the abort is decided are dropped at the
+merge, and in the next cycle every trio whose head is a burst start discards
+it. The parser acts on a packet only after its header is taken, and commits a
+line or a DCS write only at the word that closes the packet (the next sync or
+the end words).
 A burst ends normally when the four words of one common read are end words.
 
 Header and payload
@@ -487,6 +499,11 @@ average line period of at least 720 cycles plus the read latency (about 12%
 blanking at the full link rate). Back-to-back RGB888 lines drop a line from
 about the eleventh. RGB101010 and compressed lines run back to back at the full
 rate.
+
+From the last word of a burst on any trio to the first sync word of the next
+burst on any trio, the link must leave at least ``EB_ENTRIES`` words of time
+(56 ns at 48 entries). The wait timer then expires before a trio that missed a
+burst can pair its next burst start with the missed burst of the others.
 
 The front end must keep ``rclk`` running while the receiver is enabled,
 including during reset and between bursts.
