@@ -25,6 +25,10 @@ Front end
 Line timing
 -----------
 
+- From the last word of a burst on any trio to the first sync word of the next
+  burst on any trio, the link must leave at least ``EB_ENTRIES`` words of time
+  (56 ns at 48 entries).
+
 - RGB888 lines need an average line period of at least 720 cycles plus the
   read latency, which is about 12% blanking at the full link rate, because a
   line takes 720 cycles to read. RGB101010 and compressed lines run back to

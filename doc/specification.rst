@@ -286,11 +286,11 @@ the first sync word of a burst to its end are written.
 
 The word boundary is fixed by the first sync word, which is therefore always
 the first word of its entry. When a burst ends in the middle of an entry, the
-second word is a filler word, which the top reads and discards. ``fe_active`` falling without a post word
-gives an end word with tag[0] = 1. A post word whose symbols all arrived while
-``fe_active`` was high is a post word (tag[0] = 0), even when it is aligned
-after ``fe_active`` has fallen. After an end word the partition writes
-nothing until the next burst starts.
+second word is a filler word, which the top reads and discards.
+``fe_active`` falling without a post word gives an end word with tag[0] = 1. A
+post word whose symbols all arrived while ``fe_active`` was high is a post word
+(tag[0] = 0), even when it is aligned after ``fe_active`` has fallen. After an
+end word the partition writes nothing until the next burst starts.
 
 Both pointers count entries over 2 x ``EB_ENTRIES`` positions, one lap more than
 the buffer, and cross between the clocks in the reflected Gray code of the
