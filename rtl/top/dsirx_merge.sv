@@ -85,8 +85,7 @@ module dsirx_merge
     PARSE_SYNC2,
     PARSE_HEADER2,
     PARSE_PAYLOAD,
-    PARSE_TRAIL,
-    PARSE_SKIP
+    PARSE_TRAIL
   } parse_state_t;
 
   parse_state_t state;
@@ -189,19 +188,25 @@ module dsirx_merge
   assign crc_word_complete = crc_high_pending | (crc_word & (packet_tail != 3'd7));
 
   // PARSER
+  // A header cut short by a sync or end word has no good copy. The parser
+  // then waits for the next sync word, and the deskew aborts the burst.
   // A line that is lost before its first word reached the line buffer is
   // counted here, because the line buffer never saw it.
   logic header_good;
+  logic header_cut;
   logic line_close_bad;
+  parse_state_t marker_state;
 
   assign header_good = ~no_good_copy & ~headers_differ;
+  assign header_cut = (((state == PARSE_HEADER1) | (state == PARSE_HEADER2)) & word_marker)
+                    | ((state == PARSE_SYNC2) & word_valid & ~word_sync);
+  assign line_close_bad = burst_abort | ((state == PARSE_PAYLOAD) & word_marker) | ((state == PARSE_TRAIL) & word_data);
 
   always_comb begin
-    line_close_bad = burst_abort;
-    if (word_valid & (state == PARSE_PAYLOAD) & word_marker)
-      line_close_bad = 1'b1;
-    if (word_valid & (state == PARSE_TRAIL) & word_data)
-      line_close_bad = 1'b1;
+    if (word_sync)
+      marker_state = PARSE_HEADER1;
+    else
+      marker_state = PARSE_IDLE;
   end
 
   always_ff @(posedge clk) begin
@@ -229,116 +234,70 @@ module dsirx_merge
       pay_last <= pixel_word & (pixel_word_tail | pixel_words_last);
       crc_valid <= payload_word;
       dcs_first <= payload_word & ~payload_seen & packet_dcs;
-      header_error <= 1'b0;
-      header_mismatch <= 1'b0;
-      line_commit <= 1'b0;
+      header_error <= header_cut | (header_check & no_good_copy);
+      header_mismatch <= header_check & ~no_good_copy & headers_differ;
+      line_commit <= (state == PARSE_TRAIL) & word_marker & line_open;
       line_abort <= line_close_bad & line_open;
       line_lost <= line_close_bad & line_active & ~line_open;
-      end_good <= 1'b0;
-      end_short <= 1'b0;
-      end_long <= 1'b0;
+      end_good <= (state == PARSE_TRAIL) & word_marker & packet_long;
+      end_short <= (state == PARSE_PAYLOAD) & word_marker;
+      end_long <= (state == PARSE_TRAIL) & word_data;
 
       if (pixel_word)
         line_open <= 1'b1;
       if (header_check)
         line_active <= header_good & (type_rgb888 | type_rgb101010 | type_compressed);
-
-      if (burst_abort) begin
-        state <= PARSE_IDLE;
+      if (line_close_bad | ((state == PARSE_TRAIL) & word_valid)) begin
         line_active <= 1'b0;
         line_open <= 1'b0;
+      end
+
+      if (word_marker)
+        header_index <= '0;
+      else if (word_data)
+        header_index <= header_index + 2'd1;
+
+      if (burst_abort | header_cut) begin
+        state <= PARSE_IDLE;
       end else if (word_valid) begin
         case (state)
           PARSE_HEADER1: begin
-            if (word_data) begin
-              header_index <= header_index + 2'd1;
-              if (header_index == 2'd2)
-                state <= PARSE_SYNC2;
-            end else begin
-              header_error <= 1'b1;
-              if (word_sync)
-                state <= PARSE_SKIP;
-              else
-                state <= PARSE_IDLE;
-            end
+            if (header_index == 2'd2)
+              state <= PARSE_SYNC2;
           end
 
           PARSE_SYNC2: begin
-            header_index <= '0;
-            if (word_sync) begin
-              state <= PARSE_HEADER2;
-            end else begin
-              header_error <= 1'b1;
-              if (word_data)
-                state <= PARSE_SKIP;
-              else
-                state <= PARSE_IDLE;
-            end
+            state <= PARSE_HEADER2;
           end
 
           PARSE_HEADER2: begin
-            if (word_data) begin
-              header_index <= header_index + 2'd1;
-              if (header_index == 2'd2) begin
-                header_error <= no_good_copy;
-                header_mismatch <= ~no_good_copy & headers_differ;
-                if (!header_good)
-                  state <= PARSE_SKIP;
-                else if (type_long)
-                  state <= PARSE_PAYLOAD;
-                else
-                  state <= PARSE_TRAIL;
-              end
-            end else begin
-              header_error <= 1'b1;
-              if (word_sync)
-                state <= PARSE_SKIP;
-              else
+            if (header_index == 2'd2) begin
+              if (!header_good)
                 state <= PARSE_IDLE;
+              else if (type_long)
+                state <= PARSE_PAYLOAD;
+              else
+                state <= PARSE_TRAIL;
             end
           end
 
           PARSE_PAYLOAD: begin
-            if (word_data) begin
-              if (crc_word_complete)
-                state <= PARSE_TRAIL;
-            end else begin
-              end_short <= 1'b1;
-              line_active <= 1'b0;
-              line_open <= 1'b0;
-              if (word_sync)
-                state <= PARSE_HEADER1;
-              else
-                state <= PARSE_IDLE;
-              header_index <= '0;
-            end
+            if (word_marker)
+              state <= marker_state;
+            else if (crc_word_complete)
+              state <= PARSE_TRAIL;
           end
 
           PARSE_TRAIL: begin
-            line_active <= 1'b0;
-            line_open <= 1'b0;
-            if (word_data) begin
-              end_long <= 1'b1;
-              state <= PARSE_SKIP;
-            end else begin
-              end_good <= packet_long;
-              line_commit <= line_open;
-              if (word_sync)
-                state <= PARSE_HEADER1;
-              else
-                state <= PARSE_IDLE;
-              header_index <= '0;
-            end
+            if (word_marker)
+              state <= marker_state;
+            else
+              state <= PARSE_IDLE;
           end
 
           default: begin
-            if (word_marker) begin
-              if (word_sync)
-                state <= PARSE_HEADER1;
-              else
-                state <= PARSE_IDLE;
-              header_index <= '0;
-            end
+            if (word_marker)
+              state <= marker_state;
           end
         endcase
       end
