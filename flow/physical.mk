@@ -1,0 +1,140 @@
+PHYSICAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+THREADS ?= 4
+
+ifndef SYNTH_ROOT
+include $(PHYSICAL_ROOT)/flow/synth.mk
+endif
+
+LEVELS = dsirx_trio dsirx_top
+.DEFAULT_GOAL := physical
+TRIO_VIEWS = build/dsirx_trio/views
+
+# SETTINGS BY STAGE
+# Each stage's settings enter its key, so a change reruns the stage and all
+# that follows it.
+floorplan_dsirx_trio = CORE_UTILIZATION=58 CORE_ASPECT=0.5 CORE_MARGIN=1.08
+floorplan_dsirx_top = CORE_UTILIZATION=52 CORE_MARGIN=2.16 PARTITION_CHANNEL=10.0 \
+  PORT_BAND=3.24 SRAM_CHANNEL=17.28 MACRO_HALO=1.08
+layers_dsirx_trio = MAX_ROUTING_LAYER=M5
+layers_dsirx_top = MAX_ROUTING_LAYER=M7
+scan_dsirx_trio = SCAN_CHAINS='rclk rclk rclk rclk rclk core_clk'
+scan_dsirx_top = SCAN_CHAINS='$(strip $(foreach chain,$(shell seq 0 23),-) core_clk core_clk core_clk)'
+place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1
+place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1
+
+# INPUTS
+netlist = build/$(1)/synth/1_2_yosys.v
+sdc = $(or $(SDC_$(1)),flow/constraints/$(1).sdc)
+common = flow/scripts/setup.tcl flow/physical.mk
+trio_views = $(TRIO_VIEWS)/dsirx_trio.lef $(TRIO_VIEWS)/dsirx_trio_SS.lib
+top_inputs = $(if $(filter dsirx_top,$(1)),$(trio_views))
+
+environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=build/$(1) \
+  NETLIST=$(call netlist,$(1)) SDC_FILE=$(call sdc,$(1)) TRIO_VIEWS=$(TRIO_VIEWS) \
+  $(floorplan_$(1)) $(layers_$(1)) $(scan_$(1)) $(place_$(1))
+
+# STAGE KEYS
+# A stage reruns when the hash of its inputs' content and its settings
+# changes, whatever the file dates. The key file is rewritten only then, and
+# the stage's output depends on it.
+.PHONY: FORCE
+FORCE:
+
+# stage level, name, script, inputs (files), result, [extra environment]
+define stage
+build/$(1)/keys/$(2).key: FORCE $(filter build/%,$(4))
+	@mkdir -p $$(@D)
+	@cd $(PHYSICAL_ROOT) && { sha256sum $(4) $(common); echo "$(call environment,$(1)) $(6)"; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(5): build/$(1)/keys/$(2).key
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@rm -f $(5)
+	@echo "$(1): $(2)"
+	@cd $(PHYSICAL_ROOT) && start=$$$$(date +%s) && \
+	  if env $(call environment,$(1)) $(6) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/scripts/$(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	    echo "$(1): $(2) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	  else tail -n 30 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed"; rm -f $(5); exit 1; fi
+	@test -f $(5) || { echo "$(1): $(2) wrote no $(5)"; exit 1; }
+endef
+
+define physical_level
+$(call stage,$(1),2_floorplan,floorplan_$(subst dsirx_,,$(1)).tcl,\
+  $(call netlist,$(1)) $(call sdc,$(1)) flow/scripts/floorplan_$(subst dsirx_,,$(1)).tcl $(call top_inputs,$(1)),\
+  build/$(1)/2_floorplan.odb)
+$(call stage,$(1),2_scan_swap,scan_swap.tcl,\
+  build/$(1)/2_floorplan.odb $(call sdc,$(1)) flow/scripts/scan_swap.tcl $(call top_inputs,$(1)),\
+  build/$(1)/2_scan_swap.odb)
+$(call stage,$(1),3_pdn,pdn_$(subst dsirx_,,$(1)).tcl,\
+  build/$(1)/2_scan_swap.odb $(call sdc,$(1)) flow/scripts/pdn_$(subst dsirx_,,$(1)).tcl \
+  flow/scripts/check_supplies.tcl $(call top_inputs,$(1)),\
+  build/$(1)/3_pdn.odb)
+$(call stage,$(1),4_global_place,global_place.tcl,\
+  build/$(1)/3_pdn.odb $(call sdc,$(1)) flow/scripts/global_place.tcl $(call top_inputs,$(1)),\
+  build/$(1)/4_global_place.odb)
+$(call stage,$(1),4_scan_stitch,scan_stitch.tcl,\
+  build/$(1)/4_global_place.odb $(call sdc,$(1)) flow/scripts/scan_stitch.tcl $(call top_inputs,$(1)),\
+  build/$(1)/4_scan_stitch.odb)
+$(call stage,$(1),4_place,detail_place.tcl,\
+  build/$(1)/4_scan_stitch.odb $(call sdc,$(1)) flow/scripts/detail_place.tcl \
+  flow/scripts/check_supplies.tcl $(call top_inputs,$(1)),\
+  build/$(1)/4_place.odb)
+$(call stage,$(1),timing_place,timing_place.tcl,\
+  build/$(1)/4_place.odb $(call sdc,$(1)) flow/scripts/timing_place.tcl $(call top_inputs,$(1)),\
+  build/$(1)/reports/timing_place.rpt,SIGNOFF_MODE=func)
+
+.PHONY: floorplan-$(1) scan-swap-$(1) pdn-$(1) global-place-$(1) scan-stitch-$(1) place-$(1) \
+  timing-place-$(1) picture-$(1) check-floorplan-$(1) early-$(1) physical-$(1)
+floorplan-$(1): build/$(1)/2_floorplan.odb
+scan-swap-$(1): build/$(1)/2_scan_swap.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+global-place-$(1): build/$(1)/4_global_place.odb
+scan-stitch-$(1): build/$(1)/4_scan_stitch.odb
+place-$(1): build/$(1)/4_place.odb
+timing-place-$(1): build/$(1)/reports/timing_place.rpt
+picture-$(1): build/$(1)/reports/$(1)_place.png
+physical-$(1): place-$(1) timing-place-$(1) picture-$(1) check-floorplan-$(1)
+
+# The settings of the flow are checked against the placed design.
+check-floorplan-$(1): build/$(1)/4_place.odb
+	cd $(PHYSICAL_ROOT) && env $(call environment,$(1)) ODB=build/$(1)/4_place.odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/check_floorplan.tcl
+
+build/$(1)/reports/$(1)_place.png: build/$(1)/4_place.odb flow/scripts/picture.py
+	cd $(PHYSICAL_ROOT) && env $(call environment,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/scripts/write_def.tcl > build/$(1)/logs/picture.log 2>&1
+	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/picture.py -rd def=build/$(1)/4_place.def \
+	  -rd platform=$(PLATFORM_DIR) -rd views=$(TRIO_VIEWS) -rd image=$$@ >> build/$(1)/logs/picture.log 2>&1
+
+early-$(1): build/$(1)/4_place.odb
+	cd $(PHYSICAL_ROOT) && signoff run signoff/$(1).toml --early build/$(1)/4_place.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call physical_level,$(level))))
+
+# PARTITION ABSTRACT
+# The LEF and one Liberty view per corner, each written in a session of its
+# own, from the SDC without a driving cell on the clock ports.
+$(foreach corner,SS TT FF,$(eval $(call stage,dsirx_trio,views_$(corner),write_views.tcl,\
+  build/dsirx_trio/4_place.odb $(call sdc,dsirx_trio) flow/scripts/write_views.tcl,\
+  $(TRIO_VIEWS)/dsirx_trio_$(corner).lib,CORNER=$(corner) WRITE_VIEWS=1)))
+$(TRIO_VIEWS)/dsirx_trio.lef: $(TRIO_VIEWS)/dsirx_trio_SS.lib
+
+.PHONY: views-dsirx_trio
+views-dsirx_trio: $(foreach corner,SS TT FF,$(TRIO_VIEWS)/dsirx_trio_$(corner).lib)
+
+# Synthesis keeps its own key, so asking it first costs a hash when nothing
+# changed. SYNTH_FIRST=0 takes the netlists as they stand.
+SYNTH_FIRST ?= 1
+ifeq ($(SYNTH_FIRST),1)
+$(foreach level,$(LEVELS),$(eval $(call netlist,$(level)): synth-$(level) ;))
+endif
+
+.PHONY: physical
+physical: $(foreach level,$(LEVELS),physical-$(level))

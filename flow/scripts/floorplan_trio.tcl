@@ -1,0 +1,183 @@
+source [file dirname [info script]]/setup.tcl
+
+# NETLIST
+read_physical
+read_verilog $::env(NETLIST)
+link_design dsirx_trio
+read_constraints
+check_constraints
+
+# CORE
+# The core is sized from the synthesised cell area at the starting
+# utilisation, with the long side on the front-end (south) edge.
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set aspect $::env(CORE_ASPECT)
+set row 0.270
+set core_height [expr {ceil(sqrt($core_area * $aspect) / (2 * $row)) * 2 * $row}]
+set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# PINS
+# Pins stand on M5 tracks, spread evenly along their edge in the order given.
+# The clocks take the centre of their edges, and the read-enable loop pins stand
+# beside core_clk so that the four copies' loop pins meet the top at the same
+# offset.
+set pin_layer M5
+set pitch 0.048
+set pin_length 0.500
+proc pin_y {edge} {
+  global die_height pin_length
+  return [expr {$edge eq "south" ? $pin_length / 2 : $die_height - $pin_length / 2}]
+}
+proc place_edge_pins {names edge from to} {
+  global pin_layer pitch pin_length
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set i 0
+  foreach name $names {
+    set x [expr {$from + ($i + 0.5) * $step}]
+    set x [expr {0.012 + round(($x - 0.012) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x [pin_y $edge]] \
+      -pin_size [list 0.024 $pin_length] -placed_status
+    incr i
+  }
+}
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+
+set centre [expr {0.012 + round(($die_width / 2 - 0.012) / $pitch) * $pitch}]
+place_pin -pin_name rclk -layer $pin_layer -location [list $centre [pin_y south]] \
+  -pin_size [list 0.024 $pin_length] -placed_status
+place_pin -pin_name core_clk -layer $pin_layer -location [list $centre [pin_y north]] \
+  -pin_size [list 0.024 $pin_length] -placed_status
+
+set south [concat [port_names fe_state*] [port_names fe_active] [port_names rst_rclk_n]]
+set half [expr {[llength $south] / 2}]
+place_edge_pins [lrange $south 0 [expr {$half - 1}]] south $margin [expr {$centre - 0.5}]
+place_edge_pins [lrange $south $half end] south [expr {$centre + 0.5}] [expr {$die_width - $margin}]
+
+set loop_pins {eb_avail eb_rd_en}
+place_edge_pins [lindex $loop_pins 0] north [expr {$centre - 1.0}] [expr {$centre - 0.1}]
+place_edge_pins [lindex $loop_pins 1] north [expr {$centre + 0.1}] [expr {$centre + 1.0}]
+set west [concat [port_names rst_core_n] [port_names eb_data*] [port_names eb_tag*] [port_names eb_fill*] \
+  [port_names eb_reset]]
+set east [concat [port_names cfg_*] [port_names sts_*] [port_names scan_en] [port_names scan_in*] \
+  [port_names scan_out*]]
+place_edge_pins $west north [expr {$centre - 24.0}] [expr {$centre - 1.5}]
+place_edge_pins $east north [expr {$centre + 1.5}] [expr {$centre + 24.0}]
+
+set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
+  expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced] > 0} {
+  error "ports without a side: $unplaced"
+}
+
+# REGIONS
+# Domains and roles come from the netlist's structure. A synchroniser's first
+# stage is a flop fed straight from a flop of the other clock, and the Gray
+# launch flops are those flops. Flops behind a clock gate on rclk are the EB
+# array, and every flop on core_clk belongs to the read side.
+set block [ord::get_db_block]
+set gray {}
+set array {}
+set read_side {}
+foreach inst [flops] {
+  set source [crossing_source $inst]
+  if {$source ne "NULL"} {
+    lappend gray $inst $source
+    continue
+  }
+  set clock [instance_clock $inst]
+  set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$clock eq "rclk" && $clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
+    lappend array $inst
+  } elseif {$clock eq "core_clk"} {
+    lappend read_side $inst
+  }
+}
+set gray [lsort -unique $gray]
+set array [lsort -unique [lmap inst $array {expr {$inst in $gray ? [continue] : $inst}}]]
+set read_side [lsort -unique [lmap inst $read_side {expr {$inst in $gray ? [continue] : $inst}}]]
+puts "Gray crossing flops: [llength $gray], EB array flops: [llength $array], read-side flops: [llength $read_side]"
+if {[llength $gray] == 0 || [llength $array] == 0 || [llength $read_side] == 0} {
+  error "the partition's crossing, EB array or read side was not found"
+}
+
+proc member_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+proc make_region {name insts boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts "Region $name: [llength $insts] cells in $boxes"
+}
+
+# Members are counted at the scan flop's size and fill a third of their
+# region, to leave room for the logic between them. The read side is a strip
+# under the middle half of the north edge, where its ports are, and the
+# crossing region sits under it at the top of the EB band. The crossing region
+# is cut out of the EB region so that no two regions overlap.
+set scan_growth 1.25
+set core_top [expr {$margin + $core_height}]
+set core_right [expr {$margin + $core_width}]
+set middle [expr {$margin + round($core_height / 2 / $row) * $row}]
+
+set strip_width [expr {round($core_width / 2 / 0.054) * 0.054}]
+set strip_x1 [expr {$margin + round(($centre - $strip_width / 2 - $margin) / 0.054) * 0.054}]
+set strip_x2 [expr {$strip_x1 + $strip_width}]
+set strip_height [expr {max(4 * $row, ceil([member_area $read_side] * $scan_growth / 0.33 / $strip_width / $row) * $row)}]
+set strip_bottom [expr {$core_top - $strip_height}]
+
+set gray_area [expr {max(16.0, [member_area $gray] * $scan_growth / 0.33)}]
+set gray_height [expr {ceil(sqrt($gray_area) / $row) * $row}]
+set gray_width [expr {ceil($gray_area / $gray_height / 0.054) * 0.054}]
+set gray_x1 [expr {$margin + round(($centre - $gray_width / 2 - $margin) / 0.054) * 0.054}]
+set gray_x2 [expr {$gray_x1 + $gray_width}]
+set gray_y1 [expr {$strip_bottom - $gray_height}]
+
+make_region read_side $read_side [list [list $strip_x1 $strip_bottom $strip_x2 $core_top]]
+make_region gray_crossing $gray [list [list $gray_x1 $gray_y1 $gray_x2 $strip_bottom]]
+make_region eb_array $array [list \
+  [list $margin $middle $gray_x1 $strip_bottom] \
+  [list $gray_x2 $middle $core_right $strip_bottom] \
+  [list $gray_x1 $middle $gray_x2 $gray_y1] \
+  [list $margin $strip_bottom $strip_x1 $core_top] \
+  [list $strip_x2 $strip_bottom $core_right $core_top]]
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+save_stage 2_floorplan

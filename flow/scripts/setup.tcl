@@ -1,0 +1,118 @@
+# SESSION
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source $platform/liberty_suppressions.tcl
+
+# LIBERTY
+# All three flavours are read because synthesis picks from LVT, RVT and SLVT.
+# The SRAM has a typical view only, read at every corner.
+foreach vt {L R SL} {
+  foreach view [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                  SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$view
+  }
+}
+if {$level eq "dsirx_top"} {
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $::env(TRIO_VIEWS)/dsirx_trio_$corner.lib
+}
+
+# PROCEDURES
+proc read_physical {} {
+  global platform level
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level eq "dsirx_top"} {
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $::env(TRIO_VIEWS)/dsirx_trio.lef
+  }
+}
+
+proc open_stage {odb} {
+  read_db $odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# A constraint that matches nothing is an error, so the SDC is read with its
+# messages captured and searched.
+proc read_constraints {} {
+  sta::redirect_string_begin
+  read_sdc $::env(SDC_FILE)
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|no valid objects|matches no} $line]} {
+      error "constraint matches nothing: $line"
+    }
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[string trim $messages] ne ""} {
+    error "timing setup is incomplete: [lindex [split [string trim $messages] \n] 0]"
+  }
+}
+
+proc flops {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+proc instance_clock {inst} {
+  set clocks {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+    lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+  }
+  return [lsort -unique $clocks]
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A synchroniser's first stage is a flop fed, through buffers and inverters
+# only, from a flop of another clock. This returns that source flop, or NULL.
+proc crossing_source {inst} {
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {![$master isSequential] || [$master isBlock] || [instance_clock $source] eq [instance_clock $inst]} {
+    return NULL
+  }
+  return $source
+}
