@@ -35,18 +35,28 @@ module dsirx_trio
   localparam int GRAY_OFFSET = ((1 << POSITION_BITS) - 2 * EB_ENTRIES) / 2;
 
   // RESETS
+  // The receive pipeline takes the rclk reset alone and keeps running through
+  // a core reset; the elastic buffer takes both.
+  logic rclk_reset_n;
+  logic core_running;
+  logic pipeline_reset;
   logic write_hold;
   logic read_hold;
+  logic read_hold_next;
 
   dsirx_trio_reset u_reset (
     .rclk(rclk),
     .rst_rclk_n(rst_rclk_n),
     .core_clk(core_clk),
     .rst_core_n(rst_core_n),
+    .rclk_reset_n(rclk_reset_n),
+    .core_running(core_running),
     .write_hold(write_hold),
-    .read_hold(read_hold)
+    .read_hold(read_hold),
+    .read_hold_next(read_hold_next)
   );
 
+  assign pipeline_reset = !rclk_reset_n;
   assign eb_reset = read_hold;
 
   // CAPTURE AND DECODE
@@ -73,7 +83,8 @@ module dsirx_trio
 
   dsirx_trio_align u_align (
     .rclk(rclk),
-    .hold(write_hold),
+    .reset(pipeline_reset),
+    .core_running(core_running),
     .symbol(symbol),
     .symbol_error(symbol_error),
     .active(active),
@@ -127,7 +138,7 @@ module dsirx_trio
   logic [1:0] mapped_start;
 
   always_ff @(posedge rclk) begin
-    mapped_valid <= write_hold ? 2'b00 : {mapped_valid[0], aligned_valid};
+    mapped_valid <= pipeline_reset ? 2'b00 : {mapped_valid[0], aligned_valid};
     mapped_start <= {mapped_start[0], aligned_start};
   end
 
@@ -141,7 +152,7 @@ module dsirx_trio
 
   dsirx_trio_descrambler u_descrambler (
     .rclk(rclk),
-    .hold(write_hold),
+    .reset(pipeline_reset),
     .cfg_scramble_en(cfg_scramble_en),
     .entry_valid(mapped_valid[1]),
     .entry_start(mapped_start[1]),
@@ -172,7 +183,7 @@ module dsirx_trio
 
   dsirx_trio_header u_header (
     .rclk(rclk),
-    .hold(write_hold),
+    .reset(pipeline_reset),
     .in_valid(framed_valid),
     .in_start(framed_start),
     .in_data_a(framed_data_a),
@@ -225,7 +236,7 @@ module dsirx_trio
     .GRAY_OFFSET(GRAY_OFFSET)
   ) u_eb_read (
     .core_clk(core_clk),
-    .hold(read_hold),
+    .hold(read_hold_next),
     .eb_rd_en(eb_rd_en),
     .write_gray(write_gray),
     .overflow(overflow),

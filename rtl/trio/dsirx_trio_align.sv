@@ -1,7 +1,8 @@
 // Sync search, word lock and word alignment.
 module dsirx_trio_align (
   input  logic        rclk,
-  input  logic        hold,           // write side held in reset
+  input  logic        reset,
+  input  logic        core_running,   // core reset seen released
   input  logic [41:0] symbol,
   input  logic [13:0] symbol_error,
   input  logic        active,
@@ -78,6 +79,9 @@ module dsirx_trio_align (
   // LOCK
   // The search runs from the cycle after fe_active rises, so every window
   // holds burst symbols only; the preamble keeps the first sync word later.
+  // A burst that rose while the core reset was held is dropped. The check
+  // comes one cycle after the rise, which takes a burst rising at the first
+  // rclk edge after the release and drops one rising two edges before it.
   logic       rising;
   logic       searching;
   logic       locked;
@@ -94,7 +98,7 @@ module dsirx_trio_align (
     lock_start <= 1'b0;
     lock_cut_a <= 1'b0;
     lock_cut_b <= 1'b0;
-    if (hold) begin
+    if (reset) begin
       searching <= 1'b0;
       locked <= 1'b0;
       lock_valid <= 1'b0;
@@ -108,7 +112,7 @@ module dsirx_trio_align (
       end
     end else if (searching) begin
       lock_window_offset <= match_offset;
-      if (!active) begin
+      if (!active || !core_running) begin
         searching <= 1'b0;
         lock_valid <= 1'b0;
       end else if (match_any) begin
@@ -149,8 +153,8 @@ module dsirx_trio_align (
     end
     word_a_error <= (|error_a) || lock_cut_a;
     word_b_error <= (|error_b) || lock_cut_b;
-    entry_valid <= lock_valid && !hold;
-    entry_start <= lock_start && !hold;
+    entry_valid <= lock_valid && !reset;
+    entry_start <= lock_start && !reset;
   end
 
 endmodule

@@ -3,7 +3,7 @@ module dsirx_trio_descrambler
   import dsirx_pkg::*;
 (
   input  logic        rclk,
-  input  logic        hold,
+  input  logic        reset,
   input  logic        cfg_scramble_en,    // core_clk domain, static
   input  logic        entry_valid,
   input  logic        entry_start,
@@ -115,7 +115,7 @@ module dsirx_trio_descrambler
   assign emit_kind_b = end_a ? KIND_FILLER : kind_b;
 
   always_ff @(posedge rclk) begin
-    if (hold) begin
+    if (reset) begin
       open <= 1'b0;
     end else if (write) begin
       open <= !end_a && !end_b;
@@ -157,7 +157,7 @@ module dsirx_trio_descrambler
 
   // OUTPUT WORDS
   always_ff @(posedge rclk) begin
-    out_valid <= write && !hold;
+    out_valid <= write && !reset;
     out_start <= entry_start;
     case (kind_a)
       KIND_DATA: out_data_a <= value_a ^ (scramble ? key_a : 16'h0000);

@@ -52,26 +52,46 @@ module dsirx_trio_eb_write #(
   end
 
   // FULL AND OVERFLOW
-  // Both positions carry the same offset, so their difference modulo
-  // 2 x ENTRIES is the fill; full is a fill of ENTRIES either way round.
+  // Both positions carry the same offset. Their difference modulo 2^n is the
+  // fill, or the fill plus the unused codes once the write position has
+  // wrapped below the read position.
   logic [POSITION_BITS-1:0] write_position;
   logic [INDEX_BITS-1:0]    write_index;
   logic [POSITION_BITS-1:0] distance;
+  logic                     behind;
+  logic [2:0]               settle;
   logic                     full;
+  logic                     writing;
   logic                     take;
   logic                     accept;
   logic [POSITION_BITS-1:0] next_position;
 
   assign distance = write_position - read_position;
-  assign full = (distance == FULL_AHEAD) || (distance == FULL_BEHIND);
-  assign take = entry_valid && !hold && (!overflow || entry_start);
+  assign behind = (write_position < read_position);
+  assign full = settle[2] && (behind ? (distance == FULL_BEHIND) : (distance == FULL_AHEAD));
+  assign take = entry_valid && !hold && (writing || entry_start);
   assign accept = take && !full;
   assign next_position = (write_position == LAST) ? FIRST : write_position + 1'b1;
 
+  // The read pointer jumped to its first position when the reset began and
+  // may still be settling in its synchroniser at the release. The buffer is
+  // empty then, so full is ignored for three cycles.
   always_ff @(posedge rclk) begin
     if (hold) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
+    end
+  end
+
+  // A burst is written from its first sync word on, so a burst whose start
+  // came while the buffer was held is dropped whole.
+  always_ff @(posedge rclk) begin
+    if (hold) begin
+      writing <= 1'b0;
       overflow <= 1'b0;
     end else if (take) begin
+      writing <= !full;
       overflow <= full;
     end
   end

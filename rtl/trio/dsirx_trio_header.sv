@@ -3,7 +3,7 @@ module dsirx_trio_header
   import dsirx_pkg::*;
 (
   input  logic        rclk,
-  input  logic        hold,
+  input  logic        reset,
   input  logic        in_valid,
   input  logic        in_start,
   input  logic [15:0] in_data_a,
@@ -86,7 +86,7 @@ module dsirx_trio_header
   end
 
   always_ff @(posedge rclk) begin
-    if (hold) begin
+    if (reset) begin
       index <= 2'd3;
     end else if (in_valid) begin
       index <= index_b;
@@ -98,7 +98,7 @@ module dsirx_trio_header
 
   // ENTRY
   always_ff @(posedge rclk) begin
-    entry_valid <= in_valid && !hold;
+    entry_valid <= in_valid && !reset;
     entry_start <= in_start;
     entry <= {in_tag_b[3:1], in_tag_b[0] || good_b, in_data_b, in_tag_a[3:1], in_tag_a[0] || good_a, in_data_a};
   end

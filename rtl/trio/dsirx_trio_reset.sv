@@ -4,12 +4,14 @@ module dsirx_trio_reset (
   input  logic rst_rclk_n,
   input  logic core_clk,
   input  logic rst_core_n,
-  output logic write_hold,    // rclk: receive pipeline and write side held
-  output logic read_hold      // core_clk: read side held
+  output logic rclk_reset_n,  // rclk: receive pipeline reset
+  output logic core_running,  // rclk: core reset seen released
+  output logic write_hold,    // rclk: write side held
+  output logic read_hold,     // core_clk: read side held
+  output logic read_hold_next
 );
 
   // OWN RESETS
-  logic rclk_reset_n;
   logic core_reset_n;
 
   dsirx_reset_sync u_rclk_reset_sync (
@@ -22,6 +24,15 @@ module dsirx_trio_reset (
     .clk(core_clk),
     .rst_n(rst_core_n),
     .rst_sync_n(core_reset_n)
+  );
+
+  // BURST START RULE
+  // Without the stretch below, so that a burst rising just after the core
+  // reset is released is still taken.
+  dsirx_sync u_core_running (
+    .clk(rclk),
+    .d(core_reset_n),
+    .q(core_running)
   );
 
   // CORE RESET TOWARDS RCLK
@@ -73,34 +84,31 @@ module dsirx_trio_reset (
   );
 
   // HOLDS
-  // Release waits three more cycles so that the other side's pointer, reset
-  // before, has settled through its synchroniser.
+  // The write side is released as soon as both resets are seen released; it
+  // ignores full for a few cycles itself. The read side waits six more cycles
+  // so that the write pointer, reset before, has settled in its synchroniser.
   logic       write_ready;
   logic       read_ready;
-  logic [2:0] write_release;
-  logic [2:0] read_release;
+  logic [5:0] read_release;
 
   assign write_ready = rclk_reset_n && core_seen_rclk_n && rclk_echo_n;
   assign read_ready = core_reset_n && core_link_n && rclk_seen_core_n && core_echo_n;
 
   always_ff @(posedge rclk) begin
-    if (!write_ready) begin
-      write_release <= '0;
-      write_hold <= 1'b1;
-    end else begin
-      write_release <= {write_release[1:0], 1'b1};
-      write_hold <= !write_release[2];
-    end
+    write_hold <= !write_ready;
   end
+
+  // The read side takes the next value of its hold, so that eb_avail falls at
+  // the edge at which eb_reset rises.
+  assign read_hold_next = !read_ready || !read_release[5];
 
   always_ff @(posedge core_clk) begin
     if (!read_ready) begin
       read_release <= '0;
-      read_hold <= 1'b1;
     end else begin
-      read_release <= {read_release[1:0], 1'b1};
-      read_hold <= !read_release[2];
+      read_release <= {read_release[4:0], 1'b1};
     end
+    read_hold <= read_hold_next;
   end
 
 endmodule
