@@ -391,9 +391,9 @@ header case, which counts a header error:
 
 On an abort every EB is flushed to the next burst start: each trio discards its
 current burst-start head if it has one, and the idle rule then discards every
-word up to the next burst start. A line is being written from its first payload
-word to its completion, and only such a line is dropped and counted by an
-abort.
+word up to the next burst start. A pixel line is in progress from its accepted header to
+its completion, and only such a line is dropped and counted by an abort. A
+pixel packet with no payload bytes writes no line and counts nothing.
 
 The abort is decided from the top input registers and acts one cycle later.
 The words read in the cycle in which the abort is decided are dropped at the
