@@ -5,9 +5,6 @@ design = "designs/dsirx_top.json"
 synth = "build/dsirx_top/synth/1_2_yosys.v"
 
 [[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
 name = "dsirx_trio"
 
 [[mode]]
