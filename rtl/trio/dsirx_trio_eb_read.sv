@@ -22,15 +22,29 @@ module dsirx_trio_eb_read #(
   localparam logic [POSITION_BITS-1:0] FIRST = POSITION_BITS'(GRAY_OFFSET);
   localparam logic [POSITION_BITS-1:0] LAST = POSITION_BITS'(GRAY_OFFSET + 2 * ENTRIES - 1);
 
+  localparam int UNUSED_CODES = (1 << POSITION_BITS) - 2 * ENTRIES;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
   function automatic logic [POSITION_BITS-1:0] to_gray(input logic [POSITION_BITS-1:0] position);
     to_gray = position ^ (position >> 1);
   endfunction
 
+  function automatic logic [POSITION_BITS-1:0] from_gray(input logic [POSITION_BITS-1:0] gray);
+    from_gray[POSITION_BITS-1] = gray[POSITION_BITS-1];
+    for (int i = POSITION_BITS - 2; i >= 0; i--) begin
+      from_gray[i] = from_gray[i+1] ^ gray[i];
+    end
+  endfunction
+
   // WRITE POINTER
+  // Arrivals are counted from the pointer difference, not from its changes,
+  // so entries written while this side was held are counted too.
   logic [POSITION_BITS-1:0] write_gray_sync;
   logic [POSITION_BITS-1:0] write_gray_seen;
-  logic [POSITION_BITS-1:0] write_gray_last;
-  logic                     arrival;          // one entry arrived a cycle ago
+  logic [POSITION_BITS-1:0] write_position;
+  logic [POSITION_BITS-1:0] write_position_last;
+  logic [POSITION_BITS-1:0] write_step;
+  logic [COUNT_BITS-1:0]    arrived;          // entries that arrived a cycle ago
 
   for (genvar i = 0; i < POSITION_BITS; i++) begin : g_write_sync
     dsirx_sync u_sync (
@@ -40,15 +54,22 @@ module dsirx_trio_eb_read #(
     );
   end
 
+  assign write_position = from_gray(write_gray_seen);
+  assign write_step = write_position - write_position_last;
+
   always_ff @(posedge core_clk) begin
     if (hold) begin
       write_gray_seen <= to_gray(FIRST);
-      write_gray_last <= to_gray(FIRST);
-      arrival <= 1'b0;
+      write_position_last <= FIRST;
+      arrived <= '0;
     end else begin
       write_gray_seen <= write_gray_sync;
-      write_gray_last <= write_gray_seen;
-      arrival <= (write_gray_seen != write_gray_last);
+      write_position_last <= write_position;
+      if (write_position < write_position_last) begin
+        arrived <= COUNT_BITS'(write_step - POSITION_BITS'(UNUSED_CODES));
+      end else begin
+        arrived <= COUNT_BITS'(write_step);
+      end
     end
   end
 
@@ -125,8 +146,8 @@ module dsirx_trio_eb_read #(
     ring_head_take = ring_head + {1'b0, ring_any};
     ring_count_stay = ring_count + {fetch, 1'b0} - {2'b00, load_stay};
     ring_count_take = ring_count + {fetch, 1'b0} - {2'b00, ring_any};
-    fill_stay = eb_fill + {5'd0, arrival, 1'b0};
-    fill_take = arrival ? eb_fill + 7'd1 : eb_fill - 7'd1;
+    fill_stay = eb_fill + 7'({arrived, 1'b0});
+    fill_take = fill_stay - 7'd1;
     if (!head_valid) begin
       head_take = head_stay;
       valid_take = valid_stay;
