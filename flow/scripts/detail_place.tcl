@@ -4,19 +4,20 @@ open_stage $build/4_scan_stitch.odb
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# ELECTRICAL REPAIR
-# The scan enable, the chain ends and the port nets get their buffers here,
-# ahead of legalisation. Long wires are cut too, because a partition pin has
-# no slew limit of its own to trigger a repeater.
+# LEGALISATION
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# REPAIR
+# On legal positions: the scan enable, the chain ends and the port nets get
+# their buffers, and long wires are cut, because a partition pin has no slew
+# limit of its own to call for a repeater. Then the worst paths are resized.
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 if {$::env(REPAIR_TIMING_PLACED)} {
   repair_timing -setup -skip_last_gasp
 }
-
-# LEGALISATION
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -incremental
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 detailed_placement -incremental

@@ -69,6 +69,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] $core_top]
 source $platform/openRoad/make_tracks.tcl
+odb::dbDoubleProperty_create [ord::get_db_block] starting_utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
@@ -182,10 +183,11 @@ if {[llength $unplaced] > 0} {
 }
 
 # REGIONS
+# The regions are fences: their members stay inside and other cells keep out.
 # The read-enable loop runs from every partition's eb_avail to every
 # partition's eb_rd_en. Its gates are kept at the die centre just north of the
 # partitions, so that the four legs are alike. Each partition's input
-# registers stay in the band straight above it.
+# registers stay in a strip straight above it.
 proc make_region {name insts boxes} {
   global dbu
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -194,8 +196,9 @@ proc make_region {name insts boxes} {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     odb::dbBox_create $region $x1 $y1 $x2 $y2
   }
+  set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
-    $region addInst $inst
+    $group addInst $inst
   }
   puts "Region $name: [llength $insts] cells in $boxes"
 }
@@ -224,7 +227,6 @@ set loop_x1 [expr {$centre - [snap [expr {$loop_side / 2}] 0.054]}]
 set loop_box [list $loop_x1 $band_bottom [expr {$loop_x1 + $loop_side}] [expr {$band_bottom + $loop_height}]]
 make_region read_enable_loop $loop_cells [list $loop_box]
 
-set input_height 4.32
 foreach inst $partitions {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -238,15 +240,17 @@ foreach inst $partitions {
       }
     }
   }
+  set inputs [lsort -unique $inputs]
   set x1 [microns [[$inst getBBox] xMin]]
   set x2 [microns [[$inst getBBox] xMax]]
+  set input_height [expr {max(4 * $row, ceil([area_of $inputs] * 1.25 / 0.5 / ($x2 - $x1) / $row) * $row)}]
   if {$x1 < [lindex $loop_box 2] && $x2 > [lindex $loop_box 0]} {
     set boxes [list [list $x1 $band_bottom [lindex $loop_box 0] [expr {$band_bottom + $input_height}]] \
       [list [lindex $loop_box 2] $band_bottom $x2 [expr {$band_bottom + $input_height}]]]
   } else {
     set boxes [list [list $x1 $band_bottom $x2 [expr {$band_bottom + $input_height}]]]
   }
-  make_region input_[$inst getName] [lsort -unique $inputs] $boxes
+  make_region input_[$inst getName] $inputs $boxes
 }
 
 # ROWS AND TAPS

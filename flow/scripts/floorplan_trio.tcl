@@ -30,6 +30,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+odb::dbDoubleProperty_create [ord::get_db_block] starting_utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
@@ -91,34 +92,25 @@ if {[llength $unplaced] > 0} {
 }
 
 # REGIONS
-# Domains and roles come from the netlist's structure. A synchroniser's first
-# stage is a flop fed straight from a flop of the other clock, and the Gray
-# launch flops are those flops. Flops behind a clock gate on rclk are the EB
-# array, and every flop on core_clk belongs to the read side.
-set block [ord::get_db_block]
+# Roles come from the netlist's structure. A synchroniser's first stage is a
+# flop fed straight from a flop of the other clock, and its source is a
+# crossing launch flop, such as a Gray pointer bit. Every other flop on
+# core_clk belongs to the read side.
 set gray {}
-set array {}
 set read_side {}
 foreach inst [flops] {
   set source [crossing_source $inst]
   if {$source ne "NULL"} {
     lappend gray $inst $source
-    continue
-  }
-  set clock [instance_clock $inst]
-  set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
-  if {$clock eq "rclk" && $clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
-    lappend array $inst
-  } elseif {$clock eq "core_clk"} {
+  } elseif {[instance_clock $inst] eq "core_clk"} {
     lappend read_side $inst
   }
 }
 set gray [lsort -unique $gray]
-set array [lsort -unique [lmap inst $array {expr {$inst in $gray ? [continue] : $inst}}]]
 set read_side [lsort -unique [lmap inst $read_side {expr {$inst in $gray ? [continue] : $inst}}]]
-puts "Gray crossing flops: [llength $gray], EB array flops: [llength $array], read-side flops: [llength $read_side]"
-if {[llength $gray] == 0 || [llength $array] == 0 || [llength $read_side] == 0} {
-  error "the partition's crossing, EB array or read side was not found"
+puts "Crossing flops: [llength $gray], read-side flops: [llength $read_side]"
+if {[llength $gray] == 0 || [llength $read_side] == 0} {
+  error "the partition's crossings or read side were not found"
 }
 
 proc member_area {insts} {
@@ -139,43 +131,36 @@ proc make_region {name insts boxes} {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     odb::dbBox_create $region $x1 $y1 $x2 $y2
   }
+  set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
-    $region addInst $inst
+    $group addInst $inst
   }
   puts "Region $name: [llength $insts] cells in $boxes"
 }
 
-# Members are counted at the scan flop's size and fill a third of their
-# region, to leave room for the logic between them. The read side is a strip
-# under the middle half of the north edge, where its ports are, and the
-# crossing region sits under it at the top of the EB band. The crossing region
-# is cut out of the EB region so that no two regions overlap.
+# The regions are fences: their members stay inside and other cells keep
+# out. Members are counted at the scan flop's size and fill half of their
+# region, to leave room for the logic between them (the crossing flops a
+# quarter, because gpl packs a small fence poorly). The read side is a strip
+# under the middle of the north edge, where its ports are, and the crossing
+# region sits right under it, at the centre. The EB array needs no fence,
+# because its write data comes up from the south and its read mux feeds the
+# strip.
 set scan_growth 1.25
 set core_top [expr {$margin + $core_height}]
-set core_right [expr {$margin + $core_width}]
-set middle [expr {$margin + round($core_height / 2 / $row) * $row}]
-
-set strip_width [expr {round($core_width / 2 / 0.054) * 0.054}]
+set strip_area [expr {[member_area $read_side] * $scan_growth / 0.5}]
+set strip_height [expr {max(4 * $row, ceil(sqrt($strip_area / 8.0) / $row) * $row)}]
+set strip_width [expr {ceil($strip_area / $strip_height / 0.054) * 0.054}]
 set strip_x1 [expr {$margin + round(($centre - $strip_width / 2 - $margin) / 0.054) * 0.054}]
-set strip_x2 [expr {$strip_x1 + $strip_width}]
-set strip_height [expr {max(4 * $row, ceil([member_area $read_side] * $scan_growth / 0.33 / $strip_width / $row) * $row)}]
 set strip_bottom [expr {$core_top - $strip_height}]
+make_region read_side $read_side [list [list $strip_x1 $strip_bottom [expr {$strip_x1 + $strip_width}] $core_top]]
 
-set gray_area [expr {max(16.0, [member_area $gray] * $scan_growth / 0.33)}]
+set gray_area [expr {max(9.0, [member_area $gray] * $scan_growth / 0.25)}]
 set gray_height [expr {ceil(sqrt($gray_area) / $row) * $row}]
 set gray_width [expr {ceil($gray_area / $gray_height / 0.054) * 0.054}]
 set gray_x1 [expr {$margin + round(($centre - $gray_width / 2 - $margin) / 0.054) * 0.054}]
-set gray_x2 [expr {$gray_x1 + $gray_width}]
-set gray_y1 [expr {$strip_bottom - $gray_height}]
-
-make_region read_side $read_side [list [list $strip_x1 $strip_bottom $strip_x2 $core_top]]
-make_region gray_crossing $gray [list [list $gray_x1 $gray_y1 $gray_x2 $strip_bottom]]
-make_region eb_array $array [list \
-  [list $margin $middle $gray_x1 $strip_bottom] \
-  [list $gray_x2 $middle $core_right $strip_bottom] \
-  [list $gray_x1 $middle $gray_x2 $gray_y1] \
-  [list $margin $strip_bottom $strip_x1 $core_top] \
-  [list $strip_x2 $strip_bottom $core_right $core_top]]
+make_region gray_crossing $gray \
+  [list [list $gray_x1 [expr {$strip_bottom - $gray_height}] [expr {$gray_x1 + $gray_width}] $strip_bottom]]
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -23,7 +23,7 @@ foreach inst [flops] {
   set name [$inst getName]
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
-  set region [$inst getRegion]
+  set group [$inst getGroup]
   if {[$inst findITerm QN] ne "NULL"} {
     set output [[$inst findITerm QN] getNet]
   } else {
@@ -31,8 +31,8 @@ foreach inst [flops] {
     set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_q]
     [$inverter findITerm A] connect $output
     [$inverter findITerm Y] connect [[$inst findITerm Q] getNet]
-    if {$region ne "NULL"} {
-      $region addInst $inverter
+    if {$group ne "NULL"} {
+      $group addInst $inverter
     }
     incr inverted
   }
@@ -45,8 +45,8 @@ foreach inst [flops] {
   [$scan findITerm SE] connect $scan_enable
   [$scan findITerm CLK] connect $clock
   [$scan findITerm QN] connect $output
-  if {$region ne "NULL"} {
-    $region addInst $scan
+  if {$group ne "NULL"} {
+    $group addInst $scan
   }
   incr swapped
 }
