@@ -35,8 +35,8 @@ module dsirx_trio_mapper (
   logic       sync_match;
   logic       post_match;
 
-  assign upper_sum = 7'(w1 * 5'd25) + 7'(w2 * 3'd5) + 7'(w3);
-  assign lower_sum = 10'(w4 * 7'd125) + 10'(w5 * 5'd25) + 10'(w6 * 3'd5) + 10'(w0);
+  assign upper_sum = 7'(w1) * 7'd25 + 7'(w2) * 7'd5 + 7'(w3);
+  assign lower_sum = 10'(w4) * 10'd125 + 10'(w5) * 10'd25 + 10'(w6) * 10'd5 + 10'(w0);
   assign sync_match = (w0 == 3'd3) && (w1 == 3'd4) && (w2 == 3'd4) && (w3 == 3'd4) && (w4 == 3'd4) && (w5 == 3'd4);
   assign post_match = (w0 == 3'd4) && (w1 == 3'd4) && (w2 == 3'd4) && (w3 == 3'd4) && (w4 == 3'd4) && (w5 == 3'd4) && (w6 == 3'd4);
 
@@ -59,7 +59,7 @@ module dsirx_trio_mapper (
   // STAGE 2: FULL VALUE
   logic [16:0] word_value;
 
-  assign word_value = 17'(upper_q * 10'd625) + 17'(lower_q);
+  assign word_value = 17'(upper_q) * 17'd625 + 17'(lower_q);
 
   always_ff @(posedge rclk) begin
     value <= word_value[15:0];
