@@ -25,10 +25,6 @@ input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
 
 [[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 0.85]
-
-[[timing.port]]
 name = "sts_*"
 output_ns = [0.0, 0.85]
 

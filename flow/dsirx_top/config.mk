@@ -34,5 +34,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Flops and clock buffers take the first flavour named. SLVT stays a minority.
-export ASAP7_USE_VT = LVT RVT SLVT
+# Flops and clock buffers take the first flavour named. The top's own logic
+# has 390 ps to spare at synthesis without SLVT, which is left to the
+# partitions' read-enable paths.
+export ASAP7_USE_VT = LVT RVT
