@@ -23,7 +23,7 @@
                          "+test=shortburst", "+test=phases"]},
   "spec": "doc/specification.rst",
   "model": "model/dsirx_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "dsirx_trio"],
   "platform": "asap7",
   "flow": {"config": "flow/dsirx_top/config.mk", "sdc": ["flow/constraints/dsirx_top.sdc"]},
   "goal": {"figure": "bench_trio_gbps", "claimed": null},

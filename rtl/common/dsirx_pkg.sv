@@ -2,7 +2,7 @@
 package dsirx_pkg;
 
   // SIZING
-  localparam int EB_ENTRIES_DEFAULT = 48;
+  localparam int EB_ENTRIES_DEFAULT = 52;
   localparam int TRIOS = 4;
   localparam int TRIO_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 3;
