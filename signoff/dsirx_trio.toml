@@ -34,3 +34,7 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The SRAM stands in the top-level RTL that the bench runs the partition in.
+[[macro]]
+name = "fakeram_256x64"
