@@ -130,12 +130,12 @@ never as a sync word one symbol early. The lock is lost on a coding error or an
 unexpected control word, and the burst then ends. Before lock, coding errors are
 ignored, and between bursts the wire states are not looked at.
 
-A burst is new only if ``fe_active`` was sampled low after the partition's
-``rclk`` reset was asserted, or after the EB's write side was last held in
-reset. The capture registers sample ``fe_active`` during reset too, so a burst
-whose ``fe_active`` rises in the first ``rclk`` cycle after a reset port is
-released is received, while a burst already in progress when the reset came is
-ignored to its end.
+A burst is taken only when its ``fe_active`` rise is seen while the partition's
+``rclk`` pipeline runs and the core side is seen released. The search starts in
+the cycle after the rise, so a burst whose ``fe_active`` rises at the first
+``rclk`` edge after either reset port is released is received, while a burst
+that rose two or more edges before the release is ignored to its end. A rise
+within one ``rclk`` cycle of the release may go either way.
 
 Packet
 ------
