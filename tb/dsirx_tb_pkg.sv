@@ -511,6 +511,8 @@ package dsirx_tb_pkg;
     real end_time;                    // end of the last word
     int first_sync_item;
     int lock_symbol;                  // where a sync search over the stream locks
+    bit active_before;                // fe_active launched at the previous edge
+    bit glued;                        // a burst began with no low cycle of fe_active before it
 
     function new(int index);
       trio = index;
@@ -532,6 +534,8 @@ package dsirx_tb_pkg;
       end_time = 0.0;
       first_sync_item = 0;
       lock_symbol = -1;
+      active_before = 0;
+      glued = 0;
     endfunction
 
     function void push_word(int n);
@@ -631,6 +635,7 @@ package dsirx_tb_pkg;
             if (preamble < PREAMBLE_MIN) preamble = PREAMBLE_MIN;
           end
           lead_symbols = preamble;
+          glued = active_before;
           for (int i = 0; i < preamble; i++) symbols.push_front(3);
           sync_time = edge_time + preamble * symbol_time;
           remaining = symbols.size();
@@ -658,6 +663,7 @@ package dsirx_tb_pkg;
       end else begin
         for (int i = 0; i < CYCLE_SYMBOLS; i++) states[3 * i +: 3] = state_code(letter, minus);
       end
+      active_before = active;
     endfunction
 
     // Start time of item i of the running burst; item 0 starts at sync_time.

@@ -6,6 +6,7 @@ module dsirx_top_tb;
 
   // SETTINGS
   localparam real LEAD_NS = 20.0;
+  localparam real SPACING_MARGIN_NS = 1.0;
   localparam int QUIET_CYCLES = 64;
   localparam int SETTLE_LIMIT_CYCLES = 6000;
   localparam int ERROR_LIMIT = 40;
@@ -672,15 +673,60 @@ module dsirx_top_tb;
     return (high - low) / (RCLK_PERIOD_NS / 2.0);
   endfunction
 
+  // BURST SPACING
+  // From the last word of a burst on any trio to the first sync word of the next on any trio, the
+  // link leaves EB_ENTRIES words of time, counted at the slowest rclk of the run.
+  function automatic real spacing_ns();
+    real longest;
+    longest = RCLK_PERIOD_NS;
+    for (int k = 0; k < TRIOS; k++) begin
+      if (fe[k].period > longest) longest = fe[k].period;
+    end
+    return EB_ENTRIES * longest / 2.0;
+  endfunction
+
+  function automatic real last_word_end();
+    real latest;
+    latest = 0.0;
+    for (int k = 0; k < TRIOS; k++) begin
+      if (fe[k].end_time > latest) latest = fe[k].end_time;
+    end
+    return latest;
+  endfunction
+
+  function automatic real next_start_allowed();
+    return last_word_end() + spacing_ns() + SPACING_MARGIN_NS;
+  endfunction
+
+  // Holds the stimulus itself to the integration conditions of the specification.
+  function automatic void check_burst_start(Burst burst, real previous_end, int trio_mask);
+    real first;
+    first = 1.0e12;
+    for (int k = 0; k < TRIOS; k++) begin
+      if (trio_mask[k]) begin
+        if (fe[k].glued) fail($sformatf("stimulus: trio %0d of burst %0d rose with fe_active never low", k, burst.id));
+        if (fe[k].sync_time < first) first = fe[k].sync_time;
+      end
+    end
+    if (first - previous_end < spacing_ns()) begin
+      fail($sformatf("stimulus: burst %0d starts %0.3f ns after the last word, under %0.3f ns", burst.id,
+                     first - previous_end, spacing_ns()));
+    end
+  endfunction
+
   // Sends a burst on all four trios with the given start offsets in words and returns once all have started.
   task automatic send(Burst burst, real skew [TRIOS], int modes [TRIOS]);
     real start;
+    real previous_end;
     wait_front_end();
     load_burst(burst);
     submit(burst);
+    previous_end = last_word_end();
     start = $realtime + LEAD_NS;
+    if (start < next_start_allowed()) start = next_start_allowed();
     for (int k = 0; k < TRIOS; k++) arm_trio(k, start + skew[k] * RCLK_PERIOD_NS / 2.0, modes[k], 0);
     wait_started();
+    check_burst_start(burst, previous_end, 4'b1111);
     $display("INFO %0.3f ns burst %0d started, skew %0.2f words, first words at %0.3f %0.3f %0.3f %0.3f ns", $realtime,
              burst.id, measured_skew(), fe[0].sync_time, fe[1].sync_time, fe[2].sync_time, fe[3].sync_time);
   endtask
@@ -692,13 +738,16 @@ module dsirx_top_tb;
     send(burst, skew, modes);
   endtask
 
-  // Sends a burst that starts at the next rclk edge of every trio.
+  // Sends a burst that starts at the next rclk edge of every trio. The caller keeps the spacing.
   task automatic send_now(Burst burst);
+    real previous_end;
     wait_front_end();
     load_burst(burst);
     submit(burst);
+    previous_end = last_word_end();
     for (int k = 0; k < TRIOS; k++) arm_trio(k, $realtime, ROUND_NEAREST, 1);
     wait_started();
+    check_burst_start(burst, previous_end, 4'b1111);
     $display("INFO %0.3f ns burst %0d started at once, skew %0.2f words", $realtime, burst.id, measured_skew());
   endtask
 
@@ -1071,6 +1120,7 @@ module dsirx_top_tb;
     Burst burst;
     int early;
     real release_time;
+    real previous_end;
     logic [15:0] value;
     for (int i = 0; i < 2; i++) begin
       early = $urandom_range(0, TRIOS - 1);
@@ -1088,6 +1138,7 @@ module dsirx_top_tb;
       burst.deskew_high = 1;
       load_burst(burst);
       submit(burst);
+      previous_end = last_word_end();
       arm_trio(early, $realtime, ROUND_NEAREST, 1);
       while (!fe[early].running) @(posedge core_clk);
       wait_rclk(early, 2);
@@ -1099,6 +1150,7 @@ module dsirx_top_tb;
         if (k != early) arm_trio(k, $realtime, ROUND_NEAREST, 1);
       end
       wait_started();
+      check_burst_start(burst, previous_end, 4'b1111);
       $display("INFO %0.3f ns trio %0d started before the release at %0.3f ns", $realtime, early, release_time);
       settle("short burst missed by one trio");
 
@@ -1146,9 +1198,12 @@ module dsirx_top_tb;
     end
     $display("INFO %0.3f ns %s asserted", $realtime, label);
 
+    // A long hold ends once the next burst may start, so that burst rises at the first rclk edge
+    // after the release.
     if (long_hold) begin
       wait_front_end();
-      #(1.0 + $urandom_range(0, 4000) / 1000.0);
+      wait_until(next_start_allowed());
+      #($urandom_range(0, 4000) / 1000.0);
     end else begin
       #(3.0 + $urandom_range(0, 27000) / 1000.0);
     end
