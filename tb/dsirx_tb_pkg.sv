@@ -446,19 +446,52 @@ package dsirx_tb_pkg;
       return line;
     endfunction
 
-    function void add_dcs(logic [7:0] bytes [$], bit bad_crc);
+    // A write takes effect at the word that closes its packet, so one that is aborted there (closed
+    // low) or whose payload length is wrong writes nothing.
+    function int add_dcs(logic [7:0] bytes [$], bit bad_crc, int length_delta = 0, bit closed = 1);
       packet_opts_t opts;
       bit clear;
+      int first;
       opts = default_opts();
       opts.sync_type = sync_type_next();
       opts.bad_crc = bad_crc;
-      void'(add_packet(DT_DCS_LONG_WRITE, 1, 16'd0, bytes, opts));
-      if (bad_crc) begin
+      opts.length_delta = length_delta;
+      first = add_packet(DT_DCS_LONG_WRITE, 1, 16'd0, bytes, opts);
+      if (!closed) return first;
+      if (bad_crc || length_delta != 0) begin
         crc_errors++;
       end else if (config_after.apply(bytes, clear)) begin
         updates++;
         if (clear) clears = 1;
       end
+      return first;
+    endfunction
+
+    // A pixel packet with no payload bytes: its payload is the CRC word alone.
+    function int add_empty_line(logic [7:0] data_type);
+      logic [7:0] none [$];
+      packet_opts_t opts;
+      opts = default_opts();
+      opts.sync_type = sync_type_next();
+      return add_packet(data_type, 1, 16'd0, none, opts);
+    endfunction
+
+    // Replaces both header copies of the packet at item first on one trio, each with a good CRC.
+    function void set_header(int trio, int first, logic [7:0] data_type, logic [15:0] word_count);
+      int kept [$];
+      kept = words[trio];
+      words[trio].delete();
+      for (int i = 0; i <= first; i++) words[trio].push_back(kept[i]);
+      add_header(trio, data_type, word_count, 0);
+      words[trio].push_back(kept[first + 4]);
+      add_header(trio, data_type, word_count, 0);
+      for (int i = first + 8; i < kept.size(); i++) words[trio].push_back(kept[i]);
+    endfunction
+
+    // Ends one trio after its first items words with a post word, the others running on.
+    function void cut(int trio, int items);
+      while (words[trio].size() > items) void'(words[trio].pop_back());
+      words[trio].push_back(make_item(ITEM_POST, 0));
     endfunction
 
     function void add_other_long(logic [7:0] data_type, int byte_count, bit bad_crc);

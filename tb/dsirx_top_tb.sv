@@ -611,7 +611,15 @@ module dsirx_top_tb;
     logic [7:0] bytes [$];
     bytes.push_back(command);
     for (int i = 0; i < count; i++) bytes.push_back(parameters[8 * (count - 1 - i) +: 8]);
-    burst.add_dcs(bytes, bad_crc);
+    void'(burst.add_dcs(bytes, bad_crc));
+  endfunction
+
+  function automatic int add_dcs_shaped(Burst burst, logic [7:0] command, logic [31:0] parameters, int count,
+                                        int length_delta, bit closed);
+    logic [7:0] bytes [$];
+    bytes.push_back(command);
+    for (int i = 0; i < count; i++) bytes.push_back(parameters[8 * (count - 1 - i) +: 8]);
+    return burst.add_dcs(bytes, 0, length_delta, closed);
   endfunction
 
   // Start offsets in words: one trio at 0, another at the given skew, the rest between.
@@ -881,6 +889,49 @@ module dsirx_top_tb;
       send_plain(burst, 8.0);
       settle("after an early end");
     end
+
+    // One trio sends its post word where the others go on, at chosen points of a packet. A pixel
+    // line counts as dropped only once its header is accepted, and a DCS write that is aborted at
+    // its closing word writes nothing.
+    for (int point = 0; point < 4; point++) begin
+      LineExp line;
+      int first;
+      int items;
+      string label;
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+      case (point)
+        0: begin
+          line = add_line(burst, FMT_RGB888, ARRIVE_NEVER, COUNT_YES);
+          items = line.first_item + 8;
+          label = "early end after an accepted header";
+        end
+        1: begin
+          line = add_line(burst, FMT_COMPRESSED, ARRIVE_NEVER, COUNT_NO);
+          items = line.first_item + 6;
+          label = "early end inside header copy 2";
+        end
+        2: begin
+          first = burst.add_empty_line(DT_RGB101010);
+          items = first + 9;
+          label = "early end after a pixel packet without payload";
+        end
+        default: begin
+          first = add_dcs_shaped(burst, 8'h51, $urandom, 2, 0, 0);
+          items = first + 9;
+          label = "early end after a DCS write";
+        end
+      endcase
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+      burst.finish();
+      trio = $urandom_range(0, TRIOS - 1);
+      burst.cut(trio, items);
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      $display("INFO trio %0d ends after item %0d", trio, items);
+      send_plain(burst, 8.0);
+      settle(label);
+    end
   endtask
 
   task automatic test_sync();
@@ -895,7 +946,7 @@ module dsirx_top_tb;
     do begin
       burst = new_burst();
       burst.add_short(8'h21, 16'($urandom_range(0, 65535)));
-      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE));
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
       burst.finish();
       burst.words[2][0] = make_item(ITEM_RAW, 15618);     // symbols 3,0,4,4,4,4,3
       burst.lock_item[2] = 4;
@@ -907,9 +958,10 @@ module dsirx_top_tb;
     send_plain(burst, 6.0);
     settle("corrupted first sync");
 
-    // trio 2 misses its first sync and locks on the sync before header copy 2
+    // trio 2 misses its first sync and locks on the sync before header copy 2; the burst is aborted
+    // before any header is accepted
     burst = new_burst();
-    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
     void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
     burst.finish();
     burst.words[2].delete(0);
@@ -938,6 +990,7 @@ module dsirx_top_tb;
 
   task automatic test_header_crc();
     Burst burst;
+    LineExp second;
     packet_opts_t opts;
 
     burst = new_burst();
@@ -965,13 +1018,13 @@ module dsirx_top_tb;
     send_plain(burst, 8.0);
     settle("header copy and payload errors");
 
-    // no good header copy on trio 3: header error, burst aborted
+    // no good header copy on trio 3: header error, burst aborted, the line never in progress
     burst = new_burst();
     void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
     opts = default_opts();
     opts.bad_copy1 = 4'b1000;
     opts.bad_copy2 = 4'b1000;
-    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_MAYBE, opts));
+    void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO, opts));
     void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
     burst.header_errors = 1;
     burst.finish();
@@ -983,6 +1036,39 @@ module dsirx_top_tb;
     burst.finish();
     send_plain(burst, 8.0);
     settle("after a header error");
+
+    // pixel packets with no payload bytes between lines: no line, nothing counted
+    burst = new_burst();
+    void'(burst.add_empty_line(DT_RGB888));
+    void'(add_line(burst, FMT_RGB888, ARRIVE_MUST, COUNT_YES));
+    void'(burst.add_empty_line(DT_RGB101010));
+    void'(add_compressed(burst, 800, ARRIVE_MUST, COUNT_YES));
+    void'(burst.add_empty_line(DT_COMPRESSED));
+    burst.finish();
+    send_plain(burst, 8.0);
+    settle("pixel packets without payload");
+
+    // headers that differ between trios, each copy with a good CRC
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    second = add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO);
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    burst.set_header($urandom_range(0, TRIOS - 1), second.first_item, DT_RGB101010, 16'd5400 - 16'd8);
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    send_plain(burst, 8.0);
+    settle("headers differ between trios");
+
+    // every trio ends inside header copy 1: no good copy anywhere, a header error and a normal end
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    second = add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO);
+    burst.finish();
+    for (int k = 0; k < TRIOS; k++) burst.cut(k, second.first_item + 3);
+    burst.header_errors = 1;
+    send_plain(burst, 8.0);
+    settle("burst ends inside a header");
   endtask
 
   task automatic test_formats();
@@ -1044,6 +1130,9 @@ module dsirx_top_tb;
     add_dcs(burst, 8'h36, 0, 0, 0);
     add_dcs(burst, 8'h44, $urandom, 2, 0);
     add_dcs(burst, 8'h44, $urandom, 2, 0);
+    void'(add_dcs_shaped(burst, 8'h53, $urandom, 1, 1, 1));
+    void'(add_dcs_shaped(burst, 8'h2B, $urandom, 4, 2, 1));
+    void'(add_dcs_shaped(burst, 8'h3A, $urandom, 1, -1, 1));
     burst.finish();
     send_plain(burst, 10.0);
     settle("DCS writes without effect");
