@@ -8,10 +8,8 @@ module dsirx_dcs_config (
   input  logic [39:0] word_data,
   input  logic [15:0] word_count,
 
-  // PAYLOAD CHECK
-  input  logic        check_valid,
-  input  logic        check_match,
-  input  logic        check_dcs,
+  // PACKET CLOSED WITH ITS LENGTH AND CRC GOOD
+  input  logic        write,
 
   // CONFIGURATION
   output logic [7:0]  cfg_address_mode,
@@ -84,9 +82,6 @@ module dsirx_dcs_config (
   end
 
   // REGISTER WRITE
-  logic write;
-
-  assign write = check_valid & check_match & check_dcs;
   assign status_clear = write & select[SELECT_CLEAR] & parameters[24];
 
   always_ff @(posedge clk) begin

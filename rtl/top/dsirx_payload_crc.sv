@@ -18,9 +18,7 @@ module dsirx_payload_crc (
   input  logic        end_long,
 
   // RESULT
-  output logic        check_valid,
-  output logic        check_match,
-  output logic        check_dcs,
+  output logic        dcs_write,       // a DCS write closed with its length and CRC good
   output logic        crc_error
 );
 
@@ -84,7 +82,6 @@ module dsirx_payload_crc (
   logic [1:0]  tail_bytes;
   logic        tail_valid;
   logic [15:0] tail_received;
-  logic        tail_dcs;
 
   assign base_crc = word_first ? 16'hFFFF : running_crc;
   assign word_crc = crc_apply(MATRIX_8, base_crc, word_data);
@@ -113,7 +110,6 @@ module dsirx_payload_crc (
 
   always_ff @(posedge clk) begin
     tail_received <= received_crc;
-    tail_dcs <= packet_dcs;
   end
 
   always_ff @(posedge clk) begin
@@ -127,6 +123,7 @@ module dsirx_payload_crc (
   logic [15:0] final_crc;
   logic [15:0] checked_crc;
   logic [15:0] checked_received;
+  logic        check_valid;
 
   always_comb begin
     case (tail_bytes)
@@ -143,43 +140,44 @@ module dsirx_payload_crc (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       check_valid <= 1'b0;
-      check_dcs <= 1'b0;
-    end else begin
+    else
       check_valid <= tail_valid;
-      check_dcs <= tail_dcs;
-    end
   end
 
   // COMPARE
-  // The compare is left to the cycle of the register write, so that a DCS
-  // write lands four cycles after the read of its last word.
   logic verdict_bad;
-
-  assign check_match = checked_crc == checked_received;
 
   always_ff @(posedge clk) begin
     if (check_valid)
-      verdict_bad <= ~check_match;
+      verdict_bad <= checked_crc != checked_received;
   end
 
-  // ERROR COUNT EVENT
-  // The end of a packet can be seen one cycle after its last word, two cycles
-  // before the verdict on that word, so the end events wait two cycles here.
+  // PACKET CLOSE
+  // The word that closes a packet can follow its last payload word directly,
+  // two cycles before the verdict on that word, so the close events wait two
+  // cycles here. The verdict is held until the close comes, however late. A
+  // DCS write and the CRC error count both act four cycles after the read of
+  // the closing word.
   logic [1:0] end_good_delayed;
+  logic [1:0] end_dcs_delayed;
   logic [1:0] end_wrong_delayed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_good_delayed <= '0;
+      end_dcs_delayed <= '0;
       end_wrong_delayed <= '0;
       crc_error <= 1'b0;
     end else begin
       end_good_delayed <= {end_good_delayed[0], end_good};
+      end_dcs_delayed <= {end_dcs_delayed[0], end_good & packet_dcs};
       end_wrong_delayed <= {end_wrong_delayed[0], end_short | end_long};
       crc_error <= end_wrong_delayed[1] | (end_good_delayed[1] & verdict_bad);
     end
   end
+
+  assign dcs_write = end_dcs_delayed[1] & ~verdict_bad;
 
 endmodule

@@ -250,9 +250,7 @@ module dsirx_top
   );
 
   // PAYLOAD CRC
-  logic check_valid;
-  logic check_match;
-  logic check_dcs;
+  logic dcs_write;
   logic crc_error;
 
   dsirx_payload_crc u_payload_crc (
@@ -268,9 +266,7 @@ module dsirx_top
     .end_good(end_good),
     .end_short(end_short),
     .end_long(end_long),
-    .check_valid(check_valid),
-    .check_match(check_match),
-    .check_dcs(check_dcs),
+    .dcs_write(dcs_write),
     .crc_error(crc_error)
   );
 
@@ -283,9 +279,7 @@ module dsirx_top
     .dcs_first(dcs_first),
     .word_data(pay_data[39:0]),
     .word_count(packet_word_count),
-    .check_valid(check_valid),
-    .check_match(check_match),
-    .check_dcs(check_dcs),
+    .write(dcs_write),
     .cfg_address_mode(cfg_address_mode),
     .cfg_pixel_format(cfg_pixel_format),
     .cfg_column_start(cfg_column_start),
