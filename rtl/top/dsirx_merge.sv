@@ -162,7 +162,7 @@ module dsirx_merge
   logic [9:0]  pixel_words_left;
   logic [2:0]  pixel_tail;
   logic        payload_seen;
-  logic        line_active;         // pixel packet between its header and its end
+  logic        line_active;         // pixel line between its header and its end
   logic        line_open;           // its first word has gone to the line buffer
   logic [7:0]  crc_low_byte;
   logic [7:0]  crc_high_byte;
@@ -193,11 +193,16 @@ module dsirx_merge
   // A line that is lost before its first word reached the line buffer is
   // counted here, because the line buffer never saw it.
   logic header_good;
+  logic line_start;
   logic header_cut;
   logic line_close_bad;
   parse_state_t marker_state;
 
   assign header_good = ~no_good_copy & ~headers_differ;
+
+  // A pixel packet with no payload bytes is no line, so it is never counted.
+  assign line_start = header_good & (type_rgb888 | type_rgb101010 | type_compressed) & (header_count[0] != '0);
+
   assign header_cut = (((state == PARSE_HEADER1) | (state == PARSE_HEADER2)) & word_marker)
                     | ((state == PARSE_SYNC2) & word_valid & ~word_sync);
   assign line_close_bad = burst_abort | ((state == PARSE_PAYLOAD) & word_marker) | ((state == PARSE_TRAIL) & word_data);
@@ -246,7 +251,7 @@ module dsirx_merge
       if (pixel_word)
         line_open <= 1'b1;
       if (header_check)
-        line_active <= header_good & (type_rgb888 | type_rgb101010 | type_compressed);
+        line_active <= line_start;
       if (line_close_bad | ((state == PARSE_TRAIL) & word_valid)) begin
         line_active <= 1'b0;
         line_open <= 1'b0;
