@@ -400,7 +400,7 @@ class Top:
     def forced_abort(self, cause, packets):
         """A burst aborted by the bench (EB overflow or a trio reset) in its first pixel line."""
         self.count("deskew_errors")
-        if any(packet.data_id in PIXEL_TYPES for packet in packets):
+        if any(packet.data_id in PIXEL_TYPES and packet.word_count for packet in packets):
             self.count("lines_dropped")
         if cause["cause"] == "overflow":
             for trio in cause["trios"]:
@@ -460,7 +460,9 @@ class Top:
         self.word_count = headers[0][1]
         self.payload = b""
         self.phase = "payload"
-        self.line = self.data_id & 0x3F if (self.data_id & 0x3F) in PIXEL_TYPES else None
+        # A pixel packet with no payload bytes is no line: it is neither written nor dropped.
+        pixel = (self.data_id & 0x3F) in PIXEL_TYPES and self.word_count > 0
+        self.line = self.data_id & 0x3F if pixel else None
         return None
 
     def close_packet(self):
@@ -726,6 +728,49 @@ def round_trip(rng, offsets, scramble_enable, corrupt, failures):
           f"status {top.sts}", failures)
 
 
+def receive_burst(trio_lists):
+    """EB words of one burst from the wire words of each trio, with no skew."""
+    streams = []
+    for words in trio_lists:
+        cycles, state = wire_cycles(burst_symbols(words, 7), IDLE_STATE)
+        receiver = TrioReceiver()
+        for active, bits in idle_cycles(1, IDLE_STATE) + cycles + idle_cycles(2, state):
+            receiver.cycle(active, bits)
+        streams.append(receiver.words)
+    return streams
+
+
+def packet_rules(rng, failures):
+    # Pixel packets with no payload bytes, closed normally and by an early end
+    empty = [Packet(data_type, 0) for data_type in PIXEL_TYPES]
+    top = Top()
+    outcome = top.burst(receive_burst([burst_words(empty, trio, False) for trio in range(TRIOS)]))
+    check(outcome == "end" and not top.lines and top.sts["lines_written"] == 0 and top.sts["lines_dropped"] == 0,
+          f"empty pixel packets: {outcome}, {len(top.lines)} lines, {top.sts}", failures)
+    trio_lists = [burst_words(empty[:1] + [long_packet(DT_RGB888, rng.randbytes(48), 3)], trio, False)
+                  for trio in range(TRIOS)]
+    trio_lists[2] = trio_lists[2][:9]
+    top = Top()
+    outcome = top.burst(receive_burst(trio_lists))
+    check(outcome == "early end" and top.sts["lines_dropped"] == 0 and top.sts["deskew_errors"] == 1,
+          f"early end after an empty pixel packet: {outcome}, {top.sts}", failures)
+
+    # A DCS write one payload word too long or too short writes nothing
+    for extra in (1, -1):
+        writes = [long_packet(DT_DCS_LONG_WRITE, bytes([0x51, 0x12, 0x34] + [0] * 8), 3),
+                  long_packet(DT_DCS_LONG_WRITE, bytes([0x44, 0x56, 0x78]), 3)]
+        trio_lists = []
+        for trio in range(TRIOS):
+            first, second = (trio_words(packet, trio) for packet in writes)
+            first = first + [("data", 0x5A5A)] if extra > 0 else first[:-1]
+            trio_lists.append(first + second)
+        top = Top()
+        outcome = top.burst(receive_burst(trio_lists))
+        check(outcome == "end" and top.cfg["brightness"] == 0 and top.cfg["tear_scanline"] == 0x5678
+              and top.cfg_updates == 1 and top.sts["crc_errors"] == 1,
+              f"DCS write {extra:+d} payload word: {outcome}, {top.cfg}, {top.cfg_updates} updates, {top.sts}", failures)
+
+
 def self_test(corrupt=None, seed=1):
     failures = []
     rng = random.Random(seed)
@@ -769,6 +814,9 @@ def self_test(corrupt=None, seed=1):
             offsets = [offset] + [rng.randrange(14) for _ in range(TRIOS - 1)]
             round_trip(rng, offsets, trials % 2 == 1, corrupt, failures)
             trials += 1
+
+    # Packet rules
+    packet_rules(rng, failures)
 
     # Data word ending in symbol 3 before the post word
     value = next(v for v in range(DATA_WORDS) if word_symbols(v)[6] == 3)
