@@ -19,7 +19,7 @@ def directions(model_text):
     cells = {}
     for name, body in re.findall(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule", model_text, re.M | re.S):
         pins = {}
-        for direction, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([\w\s,]+);", body, re.M):
+        for direction, names in re.findall(r"^\s*(input|output|inout)\s+(?:(?:reg|wire|logic)\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", body, re.M):
             for pin in names.replace(" ", "").split(","):
                 if pin:
                     pins[pin] = direction
