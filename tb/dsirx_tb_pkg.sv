@@ -298,6 +298,7 @@ package dsirx_tb_pkg;
     int deskew_low;
     int deskew_high;
     int packets;
+    int sync_types [$];               // sync types of the next scrambled packets, in order
 
     function new(int burst_id, ConfigExp config_before);
       id = burst_id;
@@ -319,6 +320,7 @@ package dsirx_tb_pkg;
 
     function int sync_type_next();
       if (packets == 0 || !scramble) return 3;
+      if (sync_types.size() > 0) return sync_types.pop_front();
       return $urandom_range(0, 4);
     endfunction
 

@@ -14,6 +14,8 @@ module dsirx_top_tb;
   localparam int LB_HIGH = 0;
   localparam int LB_RANDOM = 1;
   localparam int LB_LOW = 2;
+  localparam int LB_TAIL = 3;                   // low from three words before the end of a line
+  localparam real SLOW_CORE_PERIOD_NS = 1.5;
 
   string test_name;
   real core_period;
@@ -122,10 +124,11 @@ module dsirx_top_tb;
 
   // Started from the main process once the periods and phases are drawn, so that no clock depends
   // on a bench variable that a gate-level run may fill at random.
+  // The period is taken again at every cycle, so that a test can slow the core clock for a while.
   task automatic run_core_clock();
     real high;
-    high = to_ps_grid(core_period / 2.0);
     forever begin
+      high = to_ps_grid(core_period / 2.0);
       core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
@@ -198,6 +201,7 @@ module dsirx_top_tb;
     case (lb_mode)
       LB_HIGH: lb_ready <= 1'b1;
       LB_LOW: lb_ready <= 1'b0;
+      LB_TAIL: lb_ready <= (rx_count < LINE_WORDS - 3);
       default: begin
         if (lb_low_run > 0) begin
           lb_low_run <= lb_low_run - 1;
@@ -290,6 +294,7 @@ module dsirx_top_tb;
   // Forget everything in flight: rst_core_n clears the line buffer, counters and registers.
   function automatic void expect_core_reset();
     expected.delete();
+    overflow_expected = '0;
     config_plan.reset();
     lines_received = 0;
     drop_low = 0;
@@ -318,6 +323,7 @@ module dsirx_top_tb;
   logic reset_seen_before;
   logic [143:0] config_seen;
   bit overflow_reported;
+  logic [3:0] overflow_expected;      // sts_overflow at the next quiet point
   logic [15:0] written_seen;
   int first_word_due;                 // cycles left for the first word of a completed line
 
@@ -330,6 +336,7 @@ module dsirx_top_tb;
     reset_seen_before = 1'b0;
     config_seen = '0;
     overflow_reported = 0;
+    overflow_expected = '0;
     written_seen = '0;
     first_word_due = 0;
   end
@@ -428,8 +435,8 @@ module dsirx_top_tb;
         if (cfg_update === 1'b1) updates_seen++;
 
         // status
-        if (sts_overflow !== 4'b0000 && !overflow_reported) begin
-          fail($sformatf("sts_overflow = %b", sts_overflow));
+        if ((sts_overflow & ~overflow_expected) !== 4'b0000 && !overflow_reported) begin
+          fail($sformatf("sts_overflow = %b, expected at most %b", sts_overflow, overflow_expected));
           overflow_reported = 1;
         end
         if (sts_busy === 1'b1) busy_seen = 1;
@@ -543,9 +550,9 @@ module dsirx_top_tb;
       fail($sformatf("%s: sts_deskew_errors = %0d, expected %0d to %0d", label, sts_deskew_errors,
                      base_deskew + deskew_low, base_deskew + deskew_high));
     end
-    if (sts_overflow !== 4'b0000 && !overflow_reported) begin
-      fail($sformatf("%s: sts_overflow = %b", label, sts_overflow));
-      overflow_reported = 1;
+    if (clear_pending) overflow_expected = '0;
+    if (sts_overflow !== overflow_expected) begin
+      fail($sformatf("%s: sts_overflow = %b, expected %b", label, sts_overflow, overflow_expected));
     end
     if (sts_busy !== 1'b0) fail($sformatf("%s: sts_busy still high", label));
     if (lines_received > 0 && !busy_seen) fail($sformatf("%s: sts_busy never rose while lines arrived", label));
@@ -1005,6 +1012,9 @@ module dsirx_top_tb;
     void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES, opts));
     burst.add_other_long(8'h29, 100, 0);
     burst.add_other_long(8'h19, 64, 1);
+    burst.add_other_long(8'h29, 8 * $urandom_range(0, 30) + 7, 0);
+    burst.add_other_long(8'h1A, 8 * $urandom_range(0, 30) + 7, 1);
+    void'(add_compressed(burst, 8 * $urandom_range(100, 400) + 7, ARRIVE_MUST, COUNT_YES));
     opts = default_opts();
     opts.length_delta = 1;
     void'(add_line_opts(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES, opts));
@@ -1108,6 +1118,7 @@ module dsirx_top_tb;
 
   task automatic test_dcs();
     Burst burst;
+    logic [7:0] bytes [$];
 
     // every register
     burst = new_burst();
@@ -1118,6 +1129,8 @@ module dsirx_top_tb;
     add_dcs(burst, 8'h44, $urandom, 2, 0);
     add_dcs(burst, 8'h51, $urandom, 4, 0);                // two extra bytes
     add_dcs(burst, 8'h53, $urandom, 1, 0);
+    bytes = {8'h2B, random_byte(), random_byte(), random_byte(), random_byte(), random_byte(), random_byte()};
+    void'(burst.add_dcs(bytes, 0));
     burst.finish();
     send_plain(burst, 10.0);
     settle("DCS writes to every register");
@@ -1152,6 +1165,7 @@ module dsirx_top_tb;
     settle("scrambling on");
 
     burst = new_burst();
+    burst.sync_types = {0, 1, 2, 4, 3, 0};
     void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
     burst.add_short(8'h21, 16'($urandom));
     add_dcs(burst, 8'h51, $urandom, 2, 0);
@@ -1178,6 +1192,12 @@ module dsirx_top_tb;
 
   task automatic test_backpressure();
     Burst burst;
+    real skew [TRIOS];
+    int modes [TRIOS];
+    int early;
+    int cycles;
+    real nominal_period;
+    nominal_period = core_period;
 
     // random ready: the first three lines find free slots, later ones may be dropped
     lb_mode = LB_RANDOM;
@@ -1203,6 +1223,63 @@ module dsirx_top_tb;
     if (lb_valid !== 1'b1) fail("lb_valid low while lines wait and lb_ready is low");
     lb_mode = LB_RANDOM;
     settle("lb_ready held low");
+
+    // ready falls three words before the end of a line and stays low while three more lines come
+    lb_mode = LB_TAIL;
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    burst = new_burst();
+    for (int i = 0; i < 3; i++) void'(add_line(burst, FMT_COMPRESSED, (i < 2) ? ARRIVE_MUST : ARRIVE_MAY, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    wait_front_end();
+    repeat (300) @(posedge core_clk);
+    if (rx_count != LINE_WORDS - 3) fail($sformatf("lb_ready low after word %0d of a line", rx_count));
+    settle("lb_ready low at the end of a line");
+
+    // A slower core clock lets the EB of the trio that starts first fill up. Its overflow aborts the
+    // burst once, and the clock is back at its period as soon as sts_overflow shows the overflow,
+    // before any other trio can fill.
+    lb_mode = LB_HIGH;
+    early = $urandom_range(0, TRIOS - 1);
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    burst.finish();
+    for (int k = 0; k < TRIOS; k++) begin
+      skew[k] = 24.0;
+      modes[k] = ROUND_NEAREST;
+    end
+    skew[early] = 0.0;
+    overflow_expected = 4'b0001 << early;
+    core_period = SLOW_CORE_PERIOD_NS;
+    send(burst, skew, modes);
+    cycles = 0;
+    while (sts_overflow === 4'b0000 && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    core_period = nominal_period;
+    if (sts_overflow === 4'b0000) fail("no EB overflow with the slow core clock");
+    $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first", $realtime, sts_overflow,
+             cycles, early);
+    settle("EB overflow");
+
+    // the sticky bit stays through a good burst and falls at a status clear
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB888, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("burst after an overflow");
+    burst = new_burst();
+    add_dcs(burst, 8'hB1, 32'h01, 1, 0);
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("overflow cleared");
   endtask
 
   task automatic test_shortburst();
