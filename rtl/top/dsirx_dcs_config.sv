@@ -2,6 +2,7 @@
 module dsirx_dcs_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FIRST PAYLOAD WORD OF A DCS WRITE
   input  logic        dcs_first,
@@ -76,9 +77,17 @@ module dsirx_dcs_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dcs_first)
-      parameters <= {word_data[15:8], word_data[23:16], word_data[31:24], word_data[39:32]};
+  logic parameters_clk;
+
+  dsirx_clock_gate u_parameters_gate (
+    .clk(clk),
+    .enable(dcs_first),
+    .test_enable(scan_en),
+    .gated_clk(parameters_clk)
+  );
+
+  always_ff @(posedge parameters_clk) begin
+    parameters <= {word_data[15:8], word_data[23:16], word_data[31:24], word_data[39:32]};
   end
 
   // REGISTER WRITE
@@ -88,10 +97,6 @@ module dsirx_dcs_config (
     if (!rst_n) begin
       cfg_address_mode <= 8'h00;
       cfg_pixel_format <= 8'h77;
-      cfg_column_start <= 16'h0000;
-      cfg_column_end <= 16'h059F;
-      cfg_page_start <= 16'h0000;
-      cfg_page_end <= 16'h09FF;
       cfg_tear_scanline <= 16'h0000;
       cfg_brightness <= 16'h0000;
       cfg_control_display <= 8'h00;
@@ -104,14 +109,6 @@ module dsirx_dcs_config (
           cfg_address_mode <= parameters[31:24];
         if (select[SELECT_PIXEL_FORMAT])
           cfg_pixel_format <= parameters[31:24];
-        if (select[SELECT_COLUMN]) begin
-          cfg_column_start <= parameters[31:16];
-          cfg_column_end <= parameters[15:0];
-        end
-        if (select[SELECT_PAGE]) begin
-          cfg_page_start <= parameters[31:16];
-          cfg_page_end <= parameters[15:0];
-        end
         if (select[SELECT_TEAR])
           cfg_tear_scanline <= parameters[31:16];
         if (select[SELECT_BRIGHTNESS])
@@ -121,6 +118,46 @@ module dsirx_dcs_config (
         if (select[SELECT_RECEIVER])
           cfg_scramble_en <= parameters[24];
       end
+    end
+  end
+
+  // ADDRESS WINDOW REGISTERS
+  // Each pair is one gated register. Its gate also opens during reset, because
+  // the reset is taken at the D input.
+  logic column_clk;
+  logic page_clk;
+
+  dsirx_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(~rst_n | (write & select[SELECT_COLUMN])),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  dsirx_clock_gate u_page_gate (
+    .clk(clk),
+    .enable(~rst_n | (write & select[SELECT_PAGE])),
+    .test_enable(scan_en),
+    .gated_clk(page_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    if (!rst_n) begin
+      cfg_column_start <= 16'h0000;
+      cfg_column_end <= 16'h059F;
+    end else begin
+      cfg_column_start <= parameters[31:16];
+      cfg_column_end <= parameters[15:0];
+    end
+  end
+
+  always_ff @(posedge page_clk) begin
+    if (!rst_n) begin
+      cfg_page_start <= 16'h0000;
+      cfg_page_end <= 16'h09FF;
+    end else begin
+      cfg_page_start <= parameters[31:16];
+      cfg_page_end <= parameters[15:0];
     end
   end
 

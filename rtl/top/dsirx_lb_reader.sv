@@ -2,6 +2,7 @@
 module dsirx_lb_reader (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // SLOTS
   input  logic             complete_valid,
@@ -132,12 +133,22 @@ module dsirx_lb_reader (
   assign skid_push = land && !(skid_empty && output_free);
   assign skid_pop = !skid_empty && output_free;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      if (land && skid_write[e]) begin
-        skid[e] <= land_data;
-      end
+  for (genvar e = 0; e < 3; e++) begin : g_skid
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    dsirx_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(land && skid_write[e]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= land_data;
     end
+
+    assign skid[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -160,10 +171,18 @@ module dsirx_lb_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      lb_data <= skid_empty ? land_data : skid_head;
-    end
+  // lb_ready reaches the output register only through its clock gate.
+  logic output_clk;
+
+  dsirx_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_free),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    lb_data <= skid_empty ? land_data : skid_head;
   end
 
   // READ CONTRACT

@@ -2,6 +2,7 @@
 module dsirx_line_buffer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // PAYLOAD
   input  logic             pay_valid,
@@ -42,6 +43,7 @@ module dsirx_line_buffer (
   dsirx_unpack u_unpack (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pay_valid(pay_valid),
     .pay_data(pay_data),
     .pay_count(pay_count),
@@ -98,6 +100,7 @@ module dsirx_line_buffer (
   dsirx_lb_reader u_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .complete_valid(complete_valid),
     .complete_slot(complete_slot),
     .read_busy(read_busy),

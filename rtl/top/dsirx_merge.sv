@@ -4,6 +4,7 @@ module dsirx_merge
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // PARTITION HEADS
   input  logic [3:0][15:0] eb_data,
@@ -91,8 +92,8 @@ module dsirx_merge
   parse_state_t state;
   logic [1:0]   header_index;
   logic [3:0]   copy1_good;
-  logic [3:0][15:0] header_id;     // word 0 of the header taken, {data identifier, 0x00}
-  logic [3:0][15:0] header_count;  // word 1, the word count
+  logic [3:0][31:0] header;        // words 0 and 1 of the copy taken, {data identifier, 0x00, word count}
+  logic [15:0]      word_count;
 
   // HEADER SELECTION AND COMPARE
   // Copy 2 overwrites the stored header of a trio only if copy 1 failed its
@@ -109,9 +110,7 @@ module dsirx_merge
   end
 
   assign no_good_copy = ~&copy_good;
-  assign headers_differ = ({header_id[1], header_count[1]} != {header_id[0], header_count[0]})
-                        | ({header_id[2], header_count[2]} != {header_id[0], header_count[0]})
-                        | ({header_id[3], header_count[3]} != {header_id[0], header_count[0]});
+  assign headers_differ = (header[1] != header[0]) | (header[2] != header[0]) | (header[3] != header[0]);
 
   // PACKET DECODE
   // Data types are matched without the virtual channel. DSI long packets are
@@ -129,14 +128,15 @@ module dsirx_merge
   logic [9:0]  pixel_words_init;
   logic [2:0]  pixel_tail_init;
 
-  assign data_type = header_id[0][13:8];
+  assign data_type = header[0][29:24];
+  assign word_count = header[0][15:0];
   assign type_rgb888 = data_type == DT_RGB888[5:0];
   assign type_rgb101010 = data_type == DT_RGB101010[5:0];
   assign type_compressed = data_type == DT_COMPRESSED[5:0];
   assign type_dcs = data_type == DT_DCS_LONG_WRITE[5:0];
-  assign type_long = (header_id[0][11:8] >= 4'h9) & (header_id[0][11:8] <= 4'hE);
-  assign full_words = header_count[0][15:3];
-  assign tail_bytes = header_count[0][2:0];
+  assign type_long = (data_type[3:0] >= 4'h9) & (data_type[3:0] <= 4'hE);
+  assign full_words = word_count[15:3];
+  assign tail_bytes = word_count[2:0];
 
   // Pixel bytes past 720 line-buffer words are not passed on. Every limit is
   // a whole number of 8-byte words.
@@ -201,7 +201,7 @@ module dsirx_merge
   assign header_good = ~no_good_copy & ~headers_differ;
 
   // A pixel packet with no payload bytes is no line, so it is never counted.
-  assign line_start = header_good & (type_rgb888 | type_rgb101010 | type_compressed) & (header_count[0] != '0);
+  assign line_start = header_good & (type_rgb888 | type_rgb101010 | type_compressed) & (word_count != '0);
 
   assign header_cut = (((state == PARSE_HEADER1) | (state == PARSE_HEADER2)) & word_marker)
                     | ((state == PARSE_SYNC2) & word_valid & ~word_sync);
@@ -310,16 +310,29 @@ module dsirx_merge
   end
 
   // HEADER REGISTERS
+  // Words 0 and 1 of a copy shift in, so that each trio's header is one
+  // gated register.
   for (genvar trio = 0; trio < 4; trio++) begin : g_header
-    logic take;
+    logic        take;
+    logic        header_clk;
+    logic [31:0] taken;
 
-    assign take = word_data & ((state == PARSE_HEADER1) | ((state == PARSE_HEADER2) & ~copy1_good[trio]));
+    assign take = word_data & ~header_index[1] & ((state == PARSE_HEADER1) | ((state == PARSE_HEADER2) & ~copy1_good[trio]));
+
+    dsirx_clock_gate u_header_gate (
+      .clk(clk),
+      .enable(take),
+      .test_enable(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      taken <= {taken[15:0], in_data[trio]};
+    end
+
+    assign header[trio] = taken;
 
     always_ff @(posedge clk) begin
-      if (take & (header_index == 2'd0))
-        header_id[trio] <= in_data[trio];
-      if (take & (header_index == 2'd1))
-        header_count[trio] <= in_data[trio];
       if (word_data & (state == PARSE_HEADER1) & (header_index == 2'd2))
         copy1_good[trio] <= in_tag[trio][0];
     end
@@ -385,6 +398,6 @@ module dsirx_merge
   end
 
   assign crc_received = {crc_high_byte, crc_low_byte};
-  assign packet_word_count = header_count[0];
+  assign packet_word_count = word_count;
 
 endmodule

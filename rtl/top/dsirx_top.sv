@@ -221,6 +221,7 @@ module dsirx_top
   dsirx_merge u_merge (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .eb_data(eb_data),
     .eb_tag(eb_tag),
     .common_read(common_read),
@@ -276,6 +277,7 @@ module dsirx_top
   dsirx_dcs_config u_dcs_config (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .dcs_first(dcs_first),
     .word_data(pay_data[39:0]),
     .word_count(packet_word_count),
@@ -306,6 +308,7 @@ module dsirx_top
   dsirx_line_buffer u_line_buffer (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pay_valid(pay_valid),
     .pay_data(pay_data),
     .pay_count(pay_count),

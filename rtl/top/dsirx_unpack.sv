@@ -2,6 +2,7 @@
 module dsirx_unpack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PAYLOAD
   input  logic        pay_valid,
@@ -133,14 +134,21 @@ module dsirx_unpack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pay_valid) begin
-      residual[55:32] <= stream_101010[28:23];
-      if (pay_format == FORMAT_RGB888) begin
-        residual[31:0] <= stream_888[9:6];
-      end else begin
-        residual[31:0] <= stream_101010[22:15];
-      end
+  logic residual_clk;
+
+  dsirx_clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(pay_valid),
+    .test_enable(scan_en),
+    .gated_clk(residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual[55:32] <= stream_101010[28:23];
+    if (pay_format == FORMAT_RGB888) begin
+      residual[31:0] <= stream_888[9:6];
+    end else begin
+      residual[31:0] <= stream_101010[22:15];
     end
   end
 
