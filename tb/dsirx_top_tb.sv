@@ -14,7 +14,7 @@ module dsirx_top_tb;
   localparam int LB_HIGH = 0;
   localparam int LB_RANDOM = 1;
   localparam int LB_LOW = 2;
-  localparam int LB_TAIL = 3;                   // low from three words before the end of a line
+  localparam int LB_TAIL = 3;                   // low from four words before the end of a line
   localparam real SLOW_CORE_PERIOD_NS = 1.5;
 
   string test_name;
@@ -201,7 +201,7 @@ module dsirx_top_tb;
     case (lb_mode)
       LB_HIGH: lb_ready <= 1'b1;
       LB_LOW: lb_ready <= 1'b0;
-      LB_TAIL: lb_ready <= (rx_count < LINE_WORDS - 3);
+      LB_TAIL: lb_ready <= (rx_count < LINE_WORDS - 4);
       default: begin
         if (lb_low_run > 0) begin
           lb_low_run <= lb_low_run - 1;
@@ -1224,7 +1224,8 @@ module dsirx_top_tb;
     lb_mode = LB_RANDOM;
     settle("lb_ready held low");
 
-    // ready falls three words before the end of a line and stays low while three more lines come
+    // ready falls four words before the end of a line, so the reader has issued them all, and stays
+    // low while three more lines complete
     lb_mode = LB_TAIL;
     burst = new_burst();
     void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
@@ -1236,7 +1237,7 @@ module dsirx_top_tb;
     send_plain(burst, 10.0);
     wait_front_end();
     repeat (300) @(posedge core_clk);
-    if (rx_count != LINE_WORDS - 3) fail($sformatf("lb_ready low after word %0d of a line", rx_count));
+    if (rx_count != LINE_WORDS - 4) fail($sformatf("lb_ready low after word %0d of a line", rx_count));
     settle("lb_ready low at the end of a line");
 
     // A slower core clock lets the EB of the trio that starts first fill up. Its overflow aborts the
