@@ -23,13 +23,13 @@ layers_dsirx_trio = MAX_ROUTING_LAYER=M5
 layers_dsirx_top = MAX_ROUTING_LAYER=M7
 scan_dsirx_trio = SCAN_CHAINS='rclk rclk rclk rclk rclk core_clk'
 scan_dsirx_top = SCAN_CHAINS='$(strip $(foreach chain,$(shell seq 0 23),-) core_clk core_clk core_clk)'
-place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1
-place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1
+place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=1
+place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=0
 
 # INPUTS
 netlist = build/$(1)/synth/1_2_yosys.v
 sdc = $(or $(SDC_$(1)),flow/constraints/$(1).sdc)
-common = flow/scripts/setup.tcl flow/physical.mk
+common = flow/scripts/setup.tcl
 trio_views = $(TRIO_VIEWS)/dsirx_trio.lef $(TRIO_VIEWS)/dsirx_trio_SS.lib
 top_inputs = $(if $(filter dsirx_top,$(1)),$(trio_views))
 
@@ -106,11 +106,11 @@ check-floorplan-$(1): build/$(1)/4_place.odb
 	cd $(PHYSICAL_ROOT) && env $(call environment,$(1)) ODB=build/$(1)/4_place.odb \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/check_floorplan.tcl
 
-build/$(1)/reports/$(1)_place.png: build/$(1)/4_place.odb flow/scripts/picture.py
+build/$(1)/reports/$(1)_place.png: build/$(1)/4_place.odb flow/scripts/picture_shapes.tcl flow/scripts/picture.py
 	cd $(PHYSICAL_ROOT) && env $(call environment,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  flow/scripts/write_def.tcl > build/$(1)/logs/picture.log 2>&1
-	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/picture.py -rd def=build/$(1)/4_place.def \
-	  -rd platform=$(PLATFORM_DIR) -rd views=$(TRIO_VIEWS) -rd image=$$@ >> build/$(1)/logs/picture.log 2>&1
+	  flow/scripts/picture_shapes.tcl > build/$(1)/logs/picture.log 2>&1
+	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/picture.py -rd shapes=build/$(1)/reports/picture_shapes.txt \
+	  -rd image=$$@ >> build/$(1)/logs/picture.log 2>&1
 
 early-$(1): build/$(1)/4_place.odb
 	cd $(PHYSICAL_ROOT) && signoff run signoff/$(1).toml --early build/$(1)/4_place.odb
@@ -136,5 +136,14 @@ ifeq ($(SYNTH_FIRST),1)
 $(foreach level,$(LEVELS),$(eval $(call netlist,$(level)): synth-$(level) ;))
 endif
 
-.PHONY: physical
-physical: $(foreach level,$(LEVELS),physical-$(level))
+# FLAT LOOP
+# The read-enable loop timed across both levels, in sta, on the two placed
+# netlists with their estimated parasitics.
+build/dsirx_top/reports/flat_read_enable_loop.rpt: build/dsirx_top/reports/timing_place.rpt \
+  build/dsirx_trio/reports/timing_place.rpt flow/scripts/flat_loop.tcl
+	cd $(PHYSICAL_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(call sdc,dsirx_top) SIGNOFF_MODE=func \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/flat_loop.tcl > build/dsirx_top/logs/flat_loop.log 2>&1
+
+.PHONY: flat-loop physical
+flat-loop: build/dsirx_top/reports/flat_read_enable_loop.rpt
+physical: $(foreach level,$(LEVELS),physical-$(level)) flat-loop

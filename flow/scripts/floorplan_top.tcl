@@ -112,6 +112,7 @@ foreach group $groups {
 foreach inst $srams {
   $inst setPlacementStatus FIRM
 }
+check_macros
 set sram_block_x1 [microns [[[lindex $srams 0] getBBox] xMin]]
 set sram_block_x2 [microns [[[lindex $srams end] getBBox] xMax]]
 
@@ -219,7 +220,7 @@ set band_bottom [expr {$margin + [snap [expr {$partition_top + $halo - $margin}]
 set loop_cells [db_insts [get_cells [get_fanin -to [get_pins u_trio*/eb_rd_en] -flat -only_cells] \
   -filter "ref_name != dsirx_trio"]]
 set loop_cells [lmap inst $loop_cells {
-  expr {[[$inst getMaster] isSequential] ? [continue] : $inst}
+  expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ? [continue] : $inst}
 }]
 set loop_side [expr {max(4.0, sqrt([area_of $loop_cells] / 0.25))}]
 set loop_height [expr {ceil($loop_side / $row) * $row}]
@@ -235,7 +236,8 @@ foreach inst $partitions {
     }
     foreach load [[$iterm getNet] getITerms] {
       set load_inst [$load getInst]
-      if {[[$load_inst getMaster] isSequential] && [$load_inst getRegion] eq "NULL"} {
+      set load_master [$load_inst getMaster]
+      if {[$load_master isSequential] && ![$load_master isBlock] && [$load_inst getGroup] eq "NULL"} {
         lappend inputs $load_inst
       }
     }

@@ -16,9 +16,11 @@ set block [ord::get_db_block]
 set fences {}
 foreach group [$block getGroups] {
   if {[$group getRegion] ne "NULL"} {
-    dict set fences [$group getName] [list [$group getRegion] [$group getInsts]]
-    odb::dbGroup_destroy $group
+    dict set fences [$group getName] [list $group [$group getRegion] [$group getInsts]]
   }
+}
+dict for {name fence} $fences {
+  odb::dbGroup_destroy [lindex $fence 0]
 }
 
 # PLACEMENT
@@ -31,7 +33,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # The members' spread from the first pass is scaled into the fence, so that
 # they keep their order and arrive without piling up.
 dict for {name fence} $fences {
-  lassign $fence region members
+  lassign $fence group region members
   set box [lindex [lsort -integer -decreasing -index 0 [lmap box [$region getBoundaries] {
     list [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}] $box
   }]] 0 1]
@@ -54,16 +56,23 @@ if {[dict size $fences] > 0} {
   global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
 }
+# The detailed placer crashes (signal 11) on some fences among the top's
+# macros, so there the members are only legalised where they stand.
 dict for {name fence} $fences {
-  lassign $fence region members
-  set group [odb::dbGroup_create $region $name]
+  lassign $fence group region members
+  if {$::env(LEGALISE_IN_FENCES)} {
+    set group [odb::dbGroup_create $region $name]
+  }
   foreach inst $members {
-    $group addInst $inst
+    if {$::env(LEGALISE_IN_FENCES)} {
+      $group addInst $inst
+    }
     $inst setPlacementStatus PLACED
   }
 }
 
 estimate_parasitics -placement
+check_macros
 check_constraints
 report_design_area
 save_stage 4_global_place

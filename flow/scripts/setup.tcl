@@ -116,3 +116,34 @@ proc crossing_source {inst} {
   }
   return $source
 }
+
+# Every macro is placed and fixed, inside the core, on the manufacturing grid,
+# and clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    lassign [$macro getOrigin] x y
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not placed and fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
+        [$box yMax] > [$core yMax]} {
+      error "macro $name leaves the core"
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $macro && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+}

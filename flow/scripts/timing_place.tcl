@@ -2,7 +2,11 @@ source [file dirname [info script]]/setup.tcl
 
 open_stage $build/4_place.odb
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# The netlist and the estimated parasitics also serve flat timing across the
+# levels.
+write_verilog $build/4_place.v
+estimate_parasitics -placement -spef_file $build/4_place.spef
 
 # PLACED TIMING
 # Ideal clocks before the tree, with the SDC's uncertainty and the 5% derate.
