@@ -129,8 +129,10 @@ A DCS long write (data type 0x39) whose payload CRC matches writes one
 register. Payload byte 0 is the DCS command. Parameter bytes follow, most
 significant byte first. A write with fewer parameter bytes than the register
 takes, or with a command not listed, changes nothing. Extra bytes are ignored.
-The register takes its new value one to four cycles after the last read of the
-packet, and ``cfg_update`` pulses high for one cycle at the same edge.
+A write takes effect only when the word that closes the packet (the next sync
+word or the end words) confirms its length. The register takes its new value
+four cycles after the read of that word, and ``cfg_update`` pulses high for one
+cycle at the same edge.
 
 .. list-table::
    :header-rows: 1
