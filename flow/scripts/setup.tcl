@@ -58,13 +58,34 @@ proc read_constraints {} {
   }
 }
 
+# An endpoint that only a set_max_delay bounds (a crossing or an asynchronous
+# input) counts as constrained, as in sign-off.
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {[string trim $messages] ne ""} {
-    error "timing setup is incomplete: [lindex [split [string trim $messages] \n] 0]"
+  set missing {}
+  set other {}
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      set paths [find_timing_paths -to [get_pins $name] -group_path_count 1]
+      if {[llength $paths] == 0 || ![[lindex $paths 0] is_path_delay]} {
+        lappend missing $name
+      }
+    } elseif {[string trim $line] ne ""} {
+      set listing 0
+      lappend other $line
+    }
+  }
+  foreach name $missing {
+    puts "  unconstrained: $name"
+  }
+  puts -nonewline [join $other "\n"]
+  if {[llength $missing] > 0 || [llength $other] > 0} {
+    error "timing setup is incomplete: [llength $missing] unconstrained endpoints, [llength $other] other findings"
   }
 }
 
