@@ -41,6 +41,31 @@ foreach group [sta::path_group_names] {
 }
 close $summary
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/timing_place_hold.rpt
+
+# CROSSING BUSES
+# Launch-to-first-stage delay of every synchronised bus, bits grouped by their
+# synchroniser's name with the index taken out, and the spread between bits.
+set buses {}
+foreach inst [flops] {
+  if {[crossing_source $inst] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/D"]
+  set path [lindex [find_timing_paths -to $pin -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
+  regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]} bus
+  dict lappend buses $bus [expr {[$path data_arrival_time] * 1e12}]
+}
+set spread [open $reports/crossing_spread.rpt w]
+puts $spread [format "%-60s %5s %10s %10s" bus bits max_ps spread_ps]
+dict for {bus arrivals} $buses {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts $spread [format "%-60s %5d %10.1f %10.1f" $bus [llength $arrivals] $latest \
+    [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+close $spread
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_place_electrical.rpt
 report_design_area > $reports/area_place.rpt
 puts [exec cat $reports/timing_place.rpt]
