@@ -33,6 +33,11 @@ package dsirx_tb_pkg;
   localparam int COUNT_YES = 1;
   localparam int COUNT_MAYBE = 2;
 
+  // CODING ERRORS
+  localparam int CORRUPT_ZEROS = 0;   // state 000
+  localparam int CORRUPT_ONES = 1;    // state 111
+  localparam int CORRUPT_REPEAT = 2;  // the state before, repeated
+
   // START ROUNDING
   localparam int ROUND_NEAREST = 0;
   localparam int ROUND_EARLY = 1;
@@ -131,7 +136,7 @@ package dsirx_tb_pkg;
       byte_count = bytes.size();
       case (fmt)
         FMT_RGB888: begin
-          for (int j = 0; j < LINE_WORDS; j++) begin
+          for (int j = 0; j < LINE_WORDS && 6 * j + 5 < bytes.size(); j++) begin
             for (int h = 0; h < 2; h++) begin
               int p;
               logic [7:0] r;
@@ -148,12 +153,14 @@ package dsirx_tb_pkg;
           end
         end
         FMT_RGB101010: begin
-          for (int j = 0; j < LINE_WORDS; j++) begin
+          for (int j = 0; j < LINE_WORDS && (60 * j + 59) / 8 < bytes.size(); j++) begin
             for (int h = 0; h < 2; h++) begin
               int p;
               p = 2 * j + h;
               for (int b = 0; b < 15; b++) begin
-                group[8 * b +: 8] = bytes[15 * (p / 4) + b];
+                int index;
+                index = 15 * (p / 4) + b;
+                group[8 * b +: 8] = (index < bytes.size()) ? bytes[index] : 8'h00;
               end
               pixel[h] = group[30 * (p % 4) +: 30];
             end
@@ -299,12 +306,16 @@ package dsirx_tb_pkg;
     int deskew_high;
     int packets;
     int sync_types [$];               // sync types of the next scrambled packets, in order
+    int corrupt_symbol [TRIOS];       // symbol from the first word that gets a coding error, -1 for none
+    int corrupt_kind [TRIOS];
 
     function new(int burst_id, ConfigExp config_before);
       id = burst_id;
       for (int k = 0; k < TRIOS; k++) begin
         end_post[k] = 1;
         lock_item[k] = -1;
+        corrupt_symbol[k] = -1;
+        corrupt_kind[k] = CORRUPT_ZEROS;
       end
       scramble = config_before.scramble_en;
       config_after = config_before.copy();
@@ -392,11 +403,11 @@ package dsirx_tb_pkg;
       case (fmt)
         FMT_RGB888: begin
           data_type = DT_RGB888;
-          size = 3 * LINE_PIXELS;
+          size = (byte_count < 3 * LINE_PIXELS) ? byte_count : 3 * LINE_PIXELS;
         end
         FMT_RGB101010: begin
           data_type = DT_RGB101010;
-          size = LINE_PIXELS * 30 / 8;
+          size = (byte_count < LINE_PIXELS * 30 / 8) ? byte_count : LINE_PIXELS * 30 / 8;
         end
         default: begin
           data_type = DT_COMPRESSED;
@@ -547,6 +558,10 @@ package dsirx_tb_pkg;
     int first_sync_item;
     int lock_symbol;                  // where a sync search over the stream locks
     bit active_before;                // fe_active launched at the previous edge
+    int corrupt_at;                   // symbol from the first word sent with a coding error, -1 for none
+    int corrupt_kind;
+    int sent_symbols;
+    logic [2:0] last_code;
     bit glued;                        // a burst began with no low cycle of fe_active before it
 
     function new(int index);
@@ -571,6 +586,10 @@ package dsirx_tb_pkg;
       lock_symbol = -1;
       active_before = 0;
       glued = 0;
+      corrupt_at = -1;
+      corrupt_kind = CORRUPT_ZEROS;
+      sent_symbols = 0;
+      last_code = 3'b100;
     endfunction
 
     function void push_word(int n);
@@ -671,6 +690,7 @@ package dsirx_tb_pkg;
           end
           lead_symbols = preamble;
           glued = active_before;
+          sent_symbols = 0;
           for (int i = 0; i < preamble; i++) symbols.push_front(3);
           sync_time = edge_time + preamble * symbol_time;
           remaining = symbols.size();
@@ -683,8 +703,19 @@ package dsirx_tb_pkg;
       end
       if (running) begin
         for (int i = 0; i < CYCLE_SYMBOLS; i++) begin
+          logic [2:0] code;
           advance(symbols.pop_front());
-          states[3 * i +: 3] = state_code(letter, minus);
+          code = state_code(letter, minus);
+          if (corrupt_at >= 0 && sent_symbols == lead_symbols + corrupt_at) begin
+            case (corrupt_kind)
+              CORRUPT_ZEROS: code = 3'b000;
+              CORRUPT_ONES: code = 3'b111;
+              default: code = last_code;
+            endcase
+          end
+          states[3 * i +: 3] = code;
+          last_code = code;
+          sent_symbols++;
           if (remaining > 0) begin
             remaining--;
             if (remaining == 0) end_time = edge_time + (i + 1) * symbol_time;

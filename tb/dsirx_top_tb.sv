@@ -605,6 +605,14 @@ module dsirx_top_tb;
     return burst.add_line(fmt, line_ids, arrive, counted, 5760, opts);
   endfunction
 
+  function automatic LineExp add_short_line(Burst burst, int fmt, int byte_count);
+    packet_opts_t opts;
+    opts = default_opts();
+    opts.sync_type = burst.sync_type_next();
+    line_ids++;
+    return burst.add_line(fmt, line_ids, ARRIVE_MUST, COUNT_YES, byte_count, opts);
+  endfunction
+
   function automatic LineExp add_compressed(Burst burst, int byte_count, int arrive, int counted);
     packet_opts_t opts;
     opts = default_opts();
@@ -656,6 +664,8 @@ module dsirx_top_tb;
     for (int k = 0; k < TRIOS; k++) begin
       int lock;
       fe[k].load(burst.words[k], burst.scramble, burst.end_post[k]);
+      fe[k].corrupt_at = burst.corrupt_symbol[k];
+      fe[k].corrupt_kind = burst.corrupt_kind[k];
       lock = burst.lock_item[k];
       if (lock < 0) begin
         lock = 0;
@@ -993,6 +1003,64 @@ module dsirx_top_tb;
     end
     send_plain(burst, 8.0);
     settle("symbol 3 before the post word");
+
+    // burst-start sync words of different types
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    burst.words[$urandom_range(0, TRIOS - 1)][0] = make_item(ITEM_SYNC, 1);
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    send_plain(burst, 6.0);
+    settle("burst starts of different types");
+
+    // each trio in turn sends another type on the sync before header copy 2
+    for (int k = 0; k < TRIOS; k++) begin
+      burst = new_burst();
+      void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+      line = add_compressed(burst, 400, ARRIVE_NEVER, COUNT_NO);
+      burst.finish();
+      burst.words[k][line.first_item + 4] = make_item(ITEM_SYNC, 2);
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      send_plain(burst, 6.0);
+      settle($sformatf("sync type differs on trio %0d", k));
+    end
+
+    // coding errors inside a line's payload: on one trio an early end, on all four a short payload
+    for (int kind = CORRUPT_ZEROS; kind <= CORRUPT_REPEAT; kind++) begin
+      int trio;
+      int where;
+      burst = new_burst();
+      void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+      line = add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES);
+      void'(add_compressed(burst, 400, ARRIVE_NEVER, COUNT_NO));
+      burst.finish();
+      trio = $urandom_range(0, TRIOS - 1);
+      where = WORD_SYMBOLS * (line.first_item + 8 + $urandom_range(0, 600)) + $urandom_range(0, WORD_SYMBOLS - 1);
+      burst.corrupt_symbol[trio] = where;
+      burst.corrupt_kind[trio] = kind;
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      $display("INFO coding error %0d on trio %0d at symbol %0d", kind, trio, where);
+      send_plain(burst, 6.0);
+      settle("coding error on one trio");
+    end
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+    line = add_line(burst, FMT_RGB888, ARRIVE_NEVER, COUNT_YES);
+    burst.finish();
+    begin
+      int where;
+      where = WORD_SYMBOLS * (line.first_item + 8 + $urandom_range(0, 500)) + $urandom_range(0, WORD_SYMBOLS - 1);
+      for (int k = 0; k < TRIOS; k++) begin
+        burst.corrupt_symbol[k] = where;
+        burst.corrupt_kind[k] = $urandom_range(CORRUPT_ZEROS, CORRUPT_REPEAT);
+      end
+    end
+    burst.crc_errors = 1;
+    send_plain(burst, 6.0);
+    settle("coding error on every trio");
   endtask
 
   task automatic test_header_crc();
@@ -1106,6 +1174,17 @@ module dsirx_top_tb;
     settle("RGB888 back to back");
     if (int'(sts_lines_dropped) == 0) fail("RGB888 back to back dropped no line");
 
+    // short RGB lines ending inside a pixel: their whole pixel pairs arrive and the next line
+    // starts clean
+    burst = new_burst();
+    void'(add_short_line(burst, FMT_RGB888, 24 * $urandom_range(10, 150) + 8 * $urandom_range(1, 2)));
+    void'(add_line(burst, FMT_RGB888, ARRIVE_MUST, COUNT_YES));
+    void'(add_short_line(burst, FMT_RGB101010, 120 * $urandom_range(5, 40) + 8 * $urandom_range(1, 14)));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("short RGB lines");
+
     // compressed lines, one short
     burst = new_burst();
     void'(add_compressed(burst, 5760, ARRIVE_MUST, COUNT_YES));
@@ -1194,7 +1273,6 @@ module dsirx_top_tb;
     Burst burst;
     real skew [TRIOS];
     int modes [TRIOS];
-    int early;
     int cycles;
     real nominal_period;
     nominal_period = core_period;
@@ -1240,35 +1318,67 @@ module dsirx_top_tb;
     if (rx_count != LINE_WORDS - 4) fail($sformatf("lb_ready low after word %0d of a line", rx_count));
     settle("lb_ready low at the end of a line");
 
-    // A slower core clock lets the EB of the trio that starts first fill up. Its overflow aborts the
+    // A slower core clock lets every EB hold well over EB_ENTRIES - 12 words while none is empty,
+    // which is no cause for an abort.
+    lb_mode = LB_HIGH;
+    core_period = SLOW_CORE_PERIOD_NS;
+    burst = new_burst();
+    void'(add_compressed(burst, 2000, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 4.0);
+    wait_front_end();
+    core_period = nominal_period;
+    settle("EBs filled by a slow core clock");
+
+    // rst_core_n while the EBs hold many words: the next burst finds them empty
+    core_period = SLOW_CORE_PERIOD_NS;
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    send_plain(burst, 4.0);
+    repeat (200) @(posedge core_clk);
+    #($urandom_range(100, 900) / 1000.0);
+    rst_core_n = 1'b0;
+    expect_core_reset();
+    core_period = nominal_period;
+    #(10.0 + $urandom_range(0, 10000) / 1000.0);
+    rst_core_n = 1'b1;
+    burst = new_burst();
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 10.0);
+    settle("rst_core_n with filled EBs");
+
+    // The trio that starts first fills its EB under the slow core clock. Its overflow aborts the
     // burst once, and the clock is back at its period as soon as sts_overflow shows the overflow,
     // before any other trio can fill.
-    lb_mode = LB_HIGH;
-    early = $urandom_range(0, TRIOS - 1);
-    burst = new_burst();
-    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES));
-    void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
-    burst.deskew_low = 1;
-    burst.deskew_high = 1;
-    burst.finish();
-    for (int k = 0; k < TRIOS; k++) begin
-      skew[k] = 24.0;
-      modes[k] = ROUND_NEAREST;
+    for (int early = 0; early < TRIOS; early++) begin
+      burst = new_burst();
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES));
+      void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_NO));
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      burst.finish();
+      for (int k = 0; k < TRIOS; k++) begin
+        skew[k] = 24.0;
+        modes[k] = ROUND_NEAREST;
+      end
+      skew[early] = 0.0;
+      overflow_expected |= 4'b0001 << early;
+      core_period = SLOW_CORE_PERIOD_NS;
+      send(burst, skew, modes);
+      cycles = 0;
+      while (sts_overflow[early] !== 1'b1 && cycles < 4000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      core_period = nominal_period;
+      if (sts_overflow[early] !== 1'b1) fail($sformatf("no EB overflow on trio %0d with the slow core clock", early));
+      $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first", $realtime, sts_overflow,
+               cycles, early);
+      settle($sformatf("EB overflow on trio %0d", early));
     end
-    skew[early] = 0.0;
-    overflow_expected = 4'b0001 << early;
-    core_period = SLOW_CORE_PERIOD_NS;
-    send(burst, skew, modes);
-    cycles = 0;
-    while (sts_overflow === 4'b0000 && cycles < 4000) begin
-      @(posedge core_clk);
-      cycles++;
-    end
-    core_period = nominal_period;
-    if (sts_overflow === 4'b0000) fail("no EB overflow with the slow core clock");
-    $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first", $realtime, sts_overflow,
-             cycles, early);
-    settle("EB overflow");
 
     // the sticky bit stays through a good burst and falls at a status clear
     burst = new_burst();
