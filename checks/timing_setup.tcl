@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
-source $platform/liberty_suppressions.tcl
+if {[llength [info commands suppress_message]]} {
+  source $platform/liberty_suppressions.tcl
+}
 
 # LIBERTY
 # Synthesis picks from all three flavours. The SRAM has a typical view only,
@@ -48,7 +50,10 @@ proc clock_fanout {port} {
     foreach load $loads {
       if {[tree_cell $load]} {
         set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
-        lappend pending [get_nets -of_objects $output]
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne "" && $next ne "NULL"} {
+          lappend pending $next
+        }
       }
     }
   }

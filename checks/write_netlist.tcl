@@ -21,3 +21,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
 puts "NETLIST $::env(NETLIST) from $::env(ODB), left out: [dict keys $physical]"
+
+# ESTIMATED PARASITICS
+# Where no extracted SPEF exists yet, the placement estimate is written in its
+# place, with the platform's layer and wire values.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  source [file dirname [info script]]/timing_setup.tcl
+  read_libraries $::env(LEVEL)
+  if {$::env(LEVEL) eq "dsirx_top"} {
+    read_liberty $::env(PARTITION_LIB)
+  }
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $::env(SPEF)
+  puts "SPEF $::env(SPEF) estimated from placement"
+}
