@@ -14,7 +14,7 @@ LEVELS = dsirx_trio dsirx_top
 TRIO_VIEWS = build/dsirx_trio/views
 
 # SETTINGS BY STAGE
-# Each stage's settings enter its key, so a change reruns the stage and all
+# A stage's own settings enter its key, so a change reruns that stage and all
 # that follows it.
 floorplan_dsirx_trio = CORE_UTILIZATION=58 CORE_ASPECT=0.5 CORE_MARGIN=1.08
 floorplan_dsirx_top = CORE_UTILIZATION=52 CORE_MARGIN=2.16 PARTITION_CHANNEL=10.0 \
@@ -44,11 +44,11 @@ environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) BUILD_D
 .PHONY: FORCE
 FORCE:
 
-# stage level, name, script, inputs (files), result, [extra environment]
+# stage level, name, script, inputs (files), result, the stage's settings
 define stage
 build/$(1)/keys/$(2).key: FORCE $(filter build/%,$(4))
 	@mkdir -p $$(@D)
-	@cd $(PHYSICAL_ROOT) && { sha256sum $(4) $(common); echo "$(call environment,$(1)) $(6)"; } \
+	@cd $(PHYSICAL_ROOT) && { sha256sum $(4) $(common); echo "$(PLATFORM_DIR) $(6)"; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -67,7 +67,7 @@ endef
 define physical_level
 $(call stage,$(1),2_floorplan,floorplan_$(subst dsirx_,,$(1)).tcl,\
   $(call netlist,$(1)) $(call sdc,$(1)) flow/scripts/floorplan_$(subst dsirx_,,$(1)).tcl $(call top_inputs,$(1)),\
-  build/$(1)/2_floorplan.odb)
+  build/$(1)/2_floorplan.odb,$(floorplan_$(1)) $(layers_$(1)))
 $(call stage,$(1),2_scan_swap,scan_swap.tcl,\
   build/$(1)/2_floorplan.odb $(call sdc,$(1)) flow/scripts/scan_swap.tcl $(call top_inputs,$(1)),\
   build/$(1)/2_scan_swap.odb)
@@ -77,14 +77,14 @@ $(call stage,$(1),3_pdn,pdn_$(subst dsirx_,,$(1)).tcl,\
   build/$(1)/3_pdn.odb)
 $(call stage,$(1),4_global_place,global_place.tcl,\
   build/$(1)/3_pdn.odb $(call sdc,$(1)) flow/scripts/global_place.tcl $(call top_inputs,$(1)),\
-  build/$(1)/4_global_place.odb)
+  build/$(1)/4_global_place.odb,$(layers_$(1)) $(place_$(1)))
 $(call stage,$(1),4_scan_stitch,scan_stitch.tcl,\
   build/$(1)/4_global_place.odb $(call sdc,$(1)) flow/scripts/scan_stitch.tcl $(call top_inputs,$(1)),\
-  build/$(1)/4_scan_stitch.odb)
+  build/$(1)/4_scan_stitch.odb,$(scan_$(1)))
 $(call stage,$(1),4_place,detail_place.tcl,\
   build/$(1)/4_scan_stitch.odb $(call sdc,$(1)) flow/scripts/detail_place.tcl \
   flow/scripts/check_supplies.tcl $(call top_inputs,$(1)),\
-  build/$(1)/4_place.odb)
+  build/$(1)/4_place.odb,$(layers_$(1)) $(place_$(1)))
 $(call stage,$(1),timing_place,timing_place.tcl,\
   build/$(1)/4_place.odb $(call sdc,$(1)) flow/scripts/timing_place.tcl $(call top_inputs,$(1)),\
   build/$(1)/reports/timing_place.rpt,SIGNOFF_MODE=func)

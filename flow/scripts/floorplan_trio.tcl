@@ -96,20 +96,20 @@ if {[llength $unplaced] > 0} {
 # flop fed straight from a flop of the other clock, and its source is a
 # crossing launch flop, such as a Gray pointer bit. Every other flop on
 # core_clk belongs to the read side.
-set gray {}
+set crossing {}
 set read_side {}
 foreach inst [flops] {
   set source [crossing_source $inst]
   if {$source ne "NULL"} {
-    lappend gray $inst $source
+    lappend crossing $inst $source
   } elseif {[instance_clock $inst] eq "core_clk"} {
     lappend read_side $inst
   }
 }
-set gray [lsort -unique $gray]
-set read_side [lsort -unique [lmap inst $read_side {expr {$inst in $gray ? [continue] : $inst}}]]
-puts "Crossing flops: [llength $gray], read-side flops: [llength $read_side]"
-if {[llength $gray] == 0 || [llength $read_side] == 0} {
+set crossing [lsort -unique $crossing]
+set read_side [lsort -unique [lmap inst $read_side {expr {$inst in $crossing ? [continue] : $inst}}]]
+puts "Crossing flops: [llength $crossing], read-side flops: [llength $read_side]"
+if {[llength $crossing] == 0 || [llength $read_side] == 0} {
   error "the partition's crossings or read side were not found"
 }
 
@@ -140,8 +140,8 @@ proc make_region {name insts boxes} {
 
 # The regions are fences: their members stay inside and other cells keep
 # out. Members are counted at the scan flop's size and fill half of their
-# region, to leave room for the logic between them (the crossing flops a
-# quarter, because gpl packs a small fence poorly). The read side is a strip
+# region (the crossing flops a quarter), to leave room for the logic and
+# buffers between them. The read side is a strip
 # under the middle of the north edge, where its ports are, and the crossing
 # region sits right under it, at the centre. The EB array needs no fence,
 # because its write data comes up from the south and its read mux feeds the
@@ -155,12 +155,12 @@ set strip_x1 [expr {$margin + round(($centre - $strip_width / 2 - $margin) / 0.0
 set strip_bottom [expr {$core_top - $strip_height}]
 make_region read_side $read_side [list [list $strip_x1 $strip_bottom [expr {$strip_x1 + $strip_width}] $core_top]]
 
-set gray_area [expr {max(9.0, [member_area $gray] * $scan_growth / 0.25)}]
-set gray_height [expr {ceil(sqrt($gray_area) / $row) * $row}]
-set gray_width [expr {ceil($gray_area / $gray_height / 0.054) * 0.054}]
-set gray_x1 [expr {$margin + round(($centre - $gray_width / 2 - $margin) / 0.054) * 0.054}]
-make_region gray_crossing $gray \
-  [list [list $gray_x1 [expr {$strip_bottom - $gray_height}] [expr {$gray_x1 + $gray_width}] $strip_bottom]]
+set crossing_area [expr {max(9.0, [member_area $crossing] * $scan_growth / 0.25)}]
+set crossing_height [expr {ceil(sqrt($crossing_area) / $row) * $row}]
+set crossing_width [expr {ceil($crossing_area / $crossing_height / 0.054) * 0.054}]
+set crossing_x1 [expr {$margin + round(($centre - $crossing_width / 2 - $margin) / 0.054) * 0.054}]
+make_region gray_crossing $crossing [list [list $crossing_x1 [expr {$strip_bottom - $crossing_height}] \
+  [expr {$crossing_x1 + $crossing_width}] $strip_bottom]]
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
