@@ -22,18 +22,18 @@ proc read_libraries {level} {
 }
 
 # CLOCK TREE
-# A clock has a tree when no net between its port and the first gate or
-# register drives more than a cluster's worth of pins. Before the tree is built
-# the port's own net reaches thousands of clock pins.
+# A clock has a tree when no net between its port (or a partition's clock pin)
+# and the first gate or register drives more than a cluster's worth of pins.
+# Before the tree is built the port's own net reaches thousands of clock pins.
 proc tree_cell {pin} {
   return [regexp {^(BUF|INV|CKINV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
-proc clock_fanout {port} {
+proc clock_fanout {name} {
   set largest 0
-  set root [get_nets -quiet $port]
+  set root [get_nets -quiet $name]
   if {[llength $root] != 1} {
-    error "no net of clock port $port"
+    error "no clock net $name"
   }
   set pending [list $root]
   set visited {}
@@ -61,14 +61,14 @@ proc clock_fanout {port} {
 }
 
 set cluster_limit 64
-proc clock_trees {ports} {
+proc clock_trees {nets} {
   global cluster_limit
   set built {}
-  foreach port $ports {
-    set fanout [clock_fanout $port]
-    puts "TREE $port largest_fanout $fanout"
+  foreach net $nets {
+    set fanout [clock_fanout $net]
+    puts "TREE $net largest_fanout $fanout"
     if {$fanout <= $cluster_limit} {
-      lappend built $port
+      lappend built $net
     }
   }
   return $built
