@@ -1,0 +1,86 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_THREADS ?= 2
+CHECKS_PYTHON = cd $(CHECKS_ROOT) && PYTHONDONTWRITEBYTECODE=1 THREADS=$(CHECKS_THREADS) python3
+
+# INPUTS
+# Every check reads the stage named here, as database, netlist and SPEF of
+# each level. Until routing exists, CHECKS_STAGE=4_place CHECKS_ESTIMATED=1
+# runs them on the placed databases with the placement estimates, and the
+# checks that need a clock tree or extracted parasitics fail as incomplete.
+CHECKS_STAGE ?= 6_route
+CHECKS_ESTIMATED ?=
+checks_odb = build/$(1)/$(CHECKS_STAGE).odb
+checks_netlist = build/$(1)/$(CHECKS_STAGE).v
+checks_spef = build/$(1)/$(CHECKS_STAGE).spef
+CHECKS_PARTITION_LIB ?= build/dsirx_trio/views/dsirx_trio_SS.lib
+
+# The specification's starting utilisation of each level.
+utilisation_dsirx_trio = 58
+utilisation_dsirx_top = 52
+
+CHECKS = fourstate scanshift graybus clocks slvt utilisation flattiming
+
+.PHONY: checks checks-selftest $(addprefix checks-,$(CHECKS))
+
+# ALL CHECKS
+# Every check runs, whatever failed before it, and one line sums them up.
+checks:
+	@passed=0; failed=0; misses=""; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory checks-$$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); misses="$$misses $$check"; fi; \
+	done; \
+	[ -z "$$misses" ] || echo "checks missed:$$misses"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# FUNCTION AND SCAN
+checks-fourstate:
+	$(CHECKS_PYTHON) checks/fourstate.py
+
+checks-scanshift:
+	$(CHECKS_PYTHON) checks/scanshift.py --level dsirx_trio --odb $(call checks_odb,dsirx_trio)
+	$(CHECKS_PYTHON) checks/scanshift.py --level dsirx_top --odb $(call checks_odb,dsirx_top) \
+	  --partition-odb $(call checks_odb,dsirx_trio)
+
+# TIMING
+checks-graybus:
+	$(CHECKS_PYTHON) checks/graybus.py --odb $(call checks_odb,dsirx_trio) \
+	  $(if $(CHECKS_ESTIMATED),,--spef $(call checks_spef,dsirx_trio))
+
+checks-clocks:
+	$(CHECKS_PYTHON) checks/clocks.py --partition-lib $(CHECKS_PARTITION_LIB) \
+	  $(if $(CHECKS_ESTIMATED),--partition-odb $(call checks_odb,dsirx_trio) --top-odb $(call checks_odb,dsirx_top),\
+	  --partition-netlist $(call checks_netlist,dsirx_trio) --partition-spef $(call checks_spef,dsirx_trio) \
+	  --top-netlist $(call checks_netlist,dsirx_top) --top-spef $(call checks_spef,dsirx_top))
+
+checks-flattiming:
+	$(CHECKS_PYTHON) checks/flattiming.py \
+	  --top-netlist $(call checks_netlist,dsirx_top) --top-spef $(call checks_spef,dsirx_top) \
+	  --partition-netlist $(call checks_netlist,dsirx_trio) --partition-spef $(call checks_spef,dsirx_trio) \
+	  $(if $(CHECKS_ESTIMATED),--estimated)
+
+# AREA AND FLAVOURS
+checks-slvt:
+	$(CHECKS_PYTHON) checks/slvt.py --level dsirx_trio --odb $(call checks_odb,dsirx_trio)
+	$(CHECKS_PYTHON) checks/slvt.py --level dsirx_top --odb $(call checks_odb,dsirx_top) \
+	  --partition-odb $(call checks_odb,dsirx_trio)
+
+checks-utilisation:
+	$(CHECKS_PYTHON) checks/utilisation.py --level dsirx_trio --target $(utilisation_dsirx_trio) \
+	  --odb $(call checks_odb,dsirx_trio)
+	$(CHECKS_PYTHON) checks/utilisation.py --level dsirx_top --target $(utilisation_dsirx_top) \
+	  --odb $(call checks_odb,dsirx_top)
+
+# SELF-TEST
+# Each check runs once on a planted fault or a broken input and must fail for
+# the stated reason. The faults on databases are made from the placed
+# partition.
+CHECKS_SELFTEST_ODB ?= build/dsirx_trio/4_place.odb
+CHECKS_SELFTEST_FLOORPLAN ?= build/dsirx_trio/2_floorplan.odb
+CHECKS_SELFTEST_TOP_ODB ?= build/dsirx_top/4_place.odb
+
+checks-selftest:
+	cd $(CHECKS_ROOT) && THREADS=$(CHECKS_THREADS) SELFTEST_ODB=$(CHECKS_SELFTEST_ODB) \
+	  SELFTEST_FLOORPLAN=$(CHECKS_SELFTEST_FLOORPLAN) SELFTEST_TOP_ODB=$(CHECKS_SELFTEST_TOP_ODB) \
+	  bash checks/selftest.sh

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Runs every check on a planted fault or a broken input. Each must exit
+# non-zero with its FAIL line and print the line that names the fault.
+cd "$(dirname "$0")/.."
+export PYTHONDONTWRITEBYTECODE=1
+out=build/checks/selftest
+mkdir -p $out
+passed=0
+failed=0
+
+expect_failure() {
+  local name=$1 patterns=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local missing=""
+  while read -r pattern; do
+    grep -Eq "$pattern" "$log" || missing="$missing '$pattern'"
+  done <<< "$patterns"
+  if [ $status -ne 0 ] && grep -q '^FAIL ' "$log" && [ -z "$missing" ]; then
+    echo "selftest $name: failed as expected"
+    while read -r pattern; do
+      echo "  $(grep -Em1 "$pattern" "$log" | sed 's/^ *//')"
+    done <<< "$patterns"
+    passed=$((passed + 1))
+  else
+    echo "selftest $name: did not fail on its fault (exit $status, not found:$missing, log $log)"
+    tail -n 5 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+make_fault() {
+  local script=$1 source=$2 result=$3
+  ODB=$source FAULT_ODB=$result openroad -exit -no_init -no_splash "$script" > "$result.log" 2>&1 || {
+    echo "selftest: cannot make $result from $source (log $result.log)"
+    rm -f "$result"
+  }
+}
+
+# FOUR-STATE
+expect_failure fourstate_reset 'FIGURE fourstate_idle_unknown_samples [1-9]' \
+  python3 checks/fourstate.py --replace dsirx_reset_sync=tests/faults/fourstate/dsirx_reset_sync.sv --out $out/fourstate
+expect_failure fourstate_input 'design description is missing' \
+  python3 checks/fourstate.py --design designs/absent.json --out $out/fourstate_input
+
+# SCAN SHIFT
+expect_failure scanshift_netlist "chain 1 does not shift
+chain 2 mixes clocks
+chain 3 ends on a synchroniser's first stage" \
+  python3 checks/scanshift.py --netlist tests/faults/scanshift/dsirx_trio.v --out $out/scanshift
+expect_failure scanshift_input 'database is missing' \
+  python3 checks/scanshift.py --odb build/absent.odb --out $out/scanshift_input
+
+# GRAY BUS
+make_fault tests/faults/graybus/delay_write_gray.tcl "$SELFTEST_ODB" $out/graybus_delayed.odb
+expect_failure graybus_delay 'FIGURE graybus_write_gray_SS_spread_ps [0-9]{3}
+ps: MISSED' \
+  python3 checks/graybus.py --odb $out/graybus_delayed.odb --report $out/graybus.rpt --out $out/graybus
+
+# CLOCKS
+expect_failure clocks_no_tree 'has no clock tree yet' \
+  python3 checks/clocks.py --partition-odb "$SELFTEST_ODB" --out $out/clocks
+
+# SLVT AND UTILISATION
+make_fault tests/faults/slvt/all_slvt.tcl "$SELFTEST_ODB" $out/slvt_all.odb
+expect_failure slvt_share 'FIGURE slvt_dsirx_trio_pct 100' \
+  python3 checks/slvt.py --level dsirx_trio --odb $out/slvt_all.odb --out $out/slvt
+make_fault tests/faults/utilisation/sparse_floorplan.tcl "$SELFTEST_FLOORPLAN" $out/utilisation_sparse.odb
+expect_failure utilisation_start 'FIGURE utilisation_start_dsirx_trio_pct (2|3)[0-9]\.' \
+  python3 checks/utilisation.py --level dsirx_trio --target 58 --floorplan $out/utilisation_sparse.odb \
+  --odb "$SELFTEST_ODB" --out $out/utilisation
+
+# FLAT TIMING
+# A partition SPEF cut short must stop the timer, and a run without SPEF is
+# incomplete.
+partition_netlist=$out/flat_dsirx_trio.v
+partition_spef=$out/flat_dsirx_trio.spef
+top_netlist=$out/flat_dsirx_top.v
+ODB=$SELFTEST_ODB NETLIST=$partition_netlist SPEF=$partition_spef LEVEL=dsirx_trio CORNER=SS \
+  openroad -exit -no_init -no_splash checks/write_netlist.tcl > $out/flat_inputs.log 2>&1
+ODB=$SELFTEST_TOP_ODB NETLIST=$top_netlist openroad -exit -no_init -no_splash checks/write_netlist.tcl \
+  >> $out/flat_inputs.log 2>&1
+head -c 200000 $partition_spef > $out/flat_truncated.spef 2>/dev/null
+expect_failure flattiming_spef 'syntax error' \
+  python3 checks/flattiming.py --top-netlist $top_netlist --partition-netlist $partition_netlist \
+  --partition-spef $out/flat_truncated.spef --modes func --corners SS --reports $out/flat_reports --out $out/flattiming
+expect_failure flattiming_incomplete 'flat timing is incomplete' \
+  python3 checks/flattiming.py --top-netlist $top_netlist --partition-netlist $partition_netlist \
+  --modes func --corners SS --reports $out/flat_reports --out $out/flattiming_incomplete
+
+echo "selftest: $passed passed, $failed failed"
+[ $failed -eq 0 ]
