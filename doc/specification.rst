@@ -507,3 +507,157 @@ burst can pair its next burst start with the missed burst of the others.
 
 The front end must keep ``rclk`` running while the receiver is enabled,
 including during reset and between bursts.
+
+Sizes
+-----
+
+``EB_ENTRIES`` was set once after the first synthesis. At 48 entries the
+partition came to 10,765 cells (buffers and ties aside), about 100 to 125 cells
+an entry, so no value in the range of 32 to 52 reaches the plan's estimate of
+20,000 cells. We set the parameter to 52, the value nearest the estimate. The
+tolerated skew is then 36 words and the deskew error is raised beyond 44 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesised cells
+     - cell area
+     - registers
+   * - ``dsirx_trio`` (52 entries)
+     - 20,000
+     - about 11,300
+     - 1,598 um2
+     - about 2,900
+   * - ``dsirx_top``, own logic
+     - 13,000
+     - 8,488
+     - 1,135 um2
+     - 1,503
+   * - all levels, SRAMs aside
+     - 93,000
+     - about 53,700
+     - \-
+     - \-
+
+The planned sizes were estimates. The design holds every function of the plan at
+these sizes, so the sizes above replace them.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the front end at the south edge to the
+timing controller at the north edge.
+
+Partition. The core is 74.304 x 37.260 um (die 76.464 x 39.420 um), from the
+cell area of 1,598 um2 at the starting utilisation of 58% and an aspect of 2:1
+with the long side south. Front-end pins are on the south edge with ``rclk`` at
+its centre. ``core_clk``, ``eb_avail`` and ``eb_rd_en`` are at the centre of
+the north edge, with the other core-side, configuration, status and scan pins
+beside them. The read side is fenced into a strip at the north centre, and every
+synchroniser's first stage is fenced with its source so that the Gray bus
+spread stays small. Signals route on M1 to M5.
+
+Top. The core is 336.096 x 112.320 um (die 340.416 x 116.640 um). Its area is
+the macro and cell area (four partitions of 3,014 um2, nine SRAMs of 702 um2 and
+about 1,135 um2 of top cells) at the starting utilisation of 52%. The width is
+set by the partition row: four partitions of 76.464 um and three channels of
+10 um. The partitions stand in a row along the south edge, trio 0 west. The nine
+SRAMs stand in one row against the north core edge, as four facing pairs
+(MY and R0) that share a pin channel of 17.28 um, plus one at the centre. The
+top logic fills the band between them, with each partition's input registers
+above it and the read-enable gates at the die centre just north of the
+partitions. ``lb_*``, ``core_clk`` and ``rst_core_n`` leave from the centre of
+the north edge, the front-end pins of trio K lie under partition K, scan inputs
+are on the west edge and scan outputs on the east. Signals route on M1 to M7,
+and M8 and M9 carry power only.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north edge centre. A trunk drives a tree that reaches
+the SRAM row, the top's registers and the ``core_clk`` pin at the centre of
+each partition's north edge. The budget is 350 ps from the top pin to a
+partition pin and 200 ps inside the partition, so that every flip-flop and SRAM
+clock pin is within 600 ps of the top pin and within 100 ps of each other,
+flat across both levels. The four partition pins sit on symmetric branches
+within 30 ps of each other, because the read-enable loop pays for the skew
+between partitions.
+
+``rclk`` enters each partition at the centre of its south edge, beside the
+capture registers. Its insertion must stay within 350 ps with 80 ps of skew, and
+we aim at 250 ps. Front-end data can change 0.15 ns after the clock at the pins
+and the insertion is largest at SS, so front-end hold binds at SS and the
+capture-input delay is sized there.
+
+Clock gates (ICGx1, test enable on ``scan_en``) gate each EB entry and the wide
+enable-loaded registers of the top.
+
+Power grid
+----------
+
+The partition has M1 and M2 followpins and M5 and M6 straps, with its supply
+pins on M6. The top has the same lower grid in its logic, M5 and M6 straps
+across the SRAMs, M7 straps, and an M8 and M9 mesh over the whole die that joins
+the partitions' M6 pins and is fed at assumed bump positions (the integration
+notes give them). The static IR-drop limit of 3% is split into 0.5% inside a
+partition and 2.5% at the top, because the drops of the two levels add. Each
+SRAM is taken at 4 mW, and each partition at the power of its own sign-off run.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - read-enable loop
+     - 150 ps from a partition register to its pin, 400 ps across the top, 150 ps
+       from the pin to a partition register, with 30 ps uncertainty, setup, 5%
+       derate and the skew between partitions paid out of the 1,000 ps
+   * - partition outputs to the top input registers
+     - one cycle, registered at both ends
+   * - Gray pointer buses
+     - 700 ps from launch to the first synchroniser stage, clock latency
+       aside, with no hold check, and a bit-to-bit spread of 150 ps
+   * - front-end inputs
+     - 0.15 to 1.05 ns after ``rclkK`` at the top pins, timed against the pin
+   * - ``lb_*``
+     - 400 ps of input and output delay against the mean ``core_clk`` arrival
+   * - ``cfg_*``, ``sts_*``
+     - 550 ps of output delay
+
+The partition's own port budgets follow from the loop: ``eb_rd_en`` has 850 ps
+of input delay and the ``eb_*`` and ``sts_*`` outputs 850 ps of output delay,
+both against the mean ``core_clk`` arrival.
+
+Design for test
+---------------
+
+Plain flip-flops are swapped for scan flip-flops (SDFHx1, same threshold
+voltage) after the floorplan and stitched by location after global placement.
+SDFHx1 has only QN, so chains invert. The reset synchronisers are the only
+non-scan flip-flops. Each clock domain has its own chains of at most about 800
+flip-flops, and no chain ends on a synchroniser's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - length
+   * - ``dsirx_trio``
+     - 0 to 4
+     - ``rclk``
+     - about 493
+   * - ``dsirx_trio``
+     - 5
+     - ``core_clk``
+     - about 242
+   * - ``dsirx_top``
+     - 24 to 26
+     - ``core_clk``
+     - about 512
