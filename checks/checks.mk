@@ -27,7 +27,7 @@ CHECKS = fourstate scanshift graybus clocks slvt utilisation flattiming
 checks:
 	@passed=0; failed=0; misses=""; \
 	for check in $(CHECKS); do \
-	  if $(MAKE) --no-print-directory checks-$$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); misses="$$misses $$check"; fi; \
 	done; \
 	[ -z "$$misses" ] || echo "checks missed:$$misses"; \

@@ -63,9 +63,11 @@ def check():
             if len(result["loop"]) != 16:
                 raise Miss(f"the read-enable loop report at {corner} has {len(result['loop'])} of 16 paths")
             worst = min(result["loop"], key=lambda path: path[2])
-            print(f"  read-enable loop at {corner}: worst u_trio{worst[0]} -> u_trio{worst[1]}, slack {worst[2]:.1f} ps, "
-                  f"arrival {worst[3]:.1f} ps, launch clock {worst[4]:.1f} ps, capture clock {worst[5]:.1f} ps, "
-                  f"endpoint {worst[6]}")
+            across = min((path for path in result["loop"] if path[0] != path[1]), key=lambda path: path[2])
+            for kind, path in (("worst", worst), ("worst across partitions", across)):
+                print(f"  read-enable loop at {corner}, {kind}: u_trio{path[0]} -> u_trio{path[1]}, "
+                      f"slack {path[2]:.1f} ps, arrival {path[3]:.1f} ps, launch clock {path[4]:.1f} ps, "
+                      f"capture clock {path[5]:.1f} ps, endpoint {path[6]}")
             figure(f"flat_loop_slack_{corner}_ps", f"{worst[2]:.1f}")
             if result["front_end"] is None:
                 raise Miss(f"no front-end hold path at {corner}")

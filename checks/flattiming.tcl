@@ -37,7 +37,8 @@ set clock_nets {core_clk rclk0 rclk1 rclk2 rclk3}
 foreach trio $trios {
   lappend clock_nets u_trio$trio/core_clk u_trio$trio/rclk
 }
-if {[llength [clock_trees $clock_nets]] == [llength $clock_nets]} {
+set propagated [expr {[llength [clock_trees $clock_nets]] == [llength $clock_nets]}]
+if {$propagated} {
   set_propagated_clock [all_clocks]
   puts "CLOCKS propagated"
 } else {
@@ -80,7 +81,7 @@ if {[llength $paths]} {
 # From the register behind each partition's eb_avail, across the top's AND,
 # into the read side of every partition through its eb_rd_en pin. The launch
 # clock is the late arrival at the launch register, the capture clock the
-# early one at the capture register.
+# early one at the capture register, both zero with ideal clocks.
 set loop_report [open $reports/flat_${tag}_read_enable_loop.rpt w]
 close $loop_report
 foreach launch_trio $trios {
@@ -88,7 +89,10 @@ foreach launch_trio $trios {
   if {[llength $launch] != 1} {
     error "u_trio$launch_trio/eb_avail comes from [llength $launch] registers"
   }
-  set launch_clock [get_property [get_pins -of_objects $launch -filter "is_clock"] arrival_max_rise]
+  set launch_clock 0.0
+  if {$propagated} {
+    set launch_clock [get_property [get_pins -of_objects $launch -filter "is_clock"] arrival_max_rise]
+  }
   foreach capture_trio $trios {
     set through [get_pins u_trio$capture_trio/eb_rd_en]
     set ends [find_timing_paths -from $launch -through $through -path_delay max]
