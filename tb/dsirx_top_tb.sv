@@ -395,9 +395,20 @@ module dsirx_top_tb;
     expected.pop_front();
   endfunction
 
+  // A reset asserted at the very time of a clock edge may or may not be taken at that edge, so the
+  // monitor counts it from the next one. The time is noted by the process that drives the reset.
+  real reset_fall_time;
+
+  initial reset_fall_time = 0.0;
+
+  task automatic assert_core_reset();
+    reset_fall_time = $realtime;
+    rst_core_n = 1'b0;
+  endtask
+
   always @(posedge core_clk) begin
     reset_seen_before <= reset_seen;
-    reset_seen <= !rst_core_n;
+    reset_seen <= !rst_core_n && (reset_fall_time < $realtime);
     if (monitor_on) begin
       logic [143:0] config_now;
       config_now = config_vector();
@@ -409,7 +420,8 @@ module dsirx_top_tb;
         if (cfg_update !== 1'b0) fail("cfg_update high during rst_core_n");
         if ({sts_lines_written, sts_lines_dropped, sts_crc_errors, sts_header_errors, sts_deskew_errors,
              sts_overflow, sts_busy} !== '0) begin
-          fail("sts_* not at reset values during rst_core_n");
+          fail($sformatf("sts_* not at reset values during rst_core_n: %h %h %h %h %h %b %b", sts_lines_written,
+                         sts_lines_dropped, sts_crc_errors, sts_header_errors, sts_deskew_errors, sts_overflow, sts_busy));
         end
       end
 
@@ -1338,7 +1350,7 @@ module dsirx_top_tb;
     send_plain(burst, 4.0);
     repeat (200) @(posedge core_clk);
     #($urandom_range(100, 900) / 1000.0);
-    rst_core_n = 1'b0;
+    assert_core_reset();
     expect_core_reset();
     core_period = nominal_period;
     #(10.0 + $urandom_range(0, 10000) / 1000.0);
@@ -1402,7 +1414,7 @@ module dsirx_top_tb;
     for (int i = 0; i < 2; i++) begin
       early = $urandom_range(0, TRIOS - 1);
       #($urandom_range(0, 3000) / 1000.0);
-      rst_core_n = 1'b0;
+      assert_core_reset();
       expect_core_reset();
       #(20.0);
 
@@ -1468,7 +1480,7 @@ module dsirx_top_tb;
     assert_time = start + (stop - start) * $urandom_range(300, 700) / 1000.0;
     wait_until(assert_time);
     if (which == 0) begin
-      rst_core_n = 1'b0;
+      assert_core_reset();
       expect_core_reset();
     end else begin
       rst_rclk_n[trio] = 1'b0;
@@ -1502,12 +1514,44 @@ module dsirx_top_tb;
     settle($sformatf("%s %s", label, long_hold ? "held past the burst" : "in mid-burst"));
   endtask
 
+  // rst_core_n while the burst start of one trio waits for the others. The reset is held past the
+  // burst, and the next burst rises at the first rclk edge after the release.
+  task automatic reset_while_waiting(int early);
+    Burst burst;
+    real skew [TRIOS];
+    int modes [TRIOS];
+    for (int k = 0; k < TRIOS; k++) begin
+      skew[k] = SKEW_ACCEPTED_WORDS;
+      modes[k] = ROUND_EARLY;
+    end
+    skew[early] = 0.0;
+    modes[early] = ROUND_LATE;
+    burst = new_burst();
+    void'(add_compressed(burst, 800, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    send(burst, skew, modes);
+    wait_until(fe[early].sync_time + 0.6 * SKEW_ACCEPTED_WORDS * RCLK_PERIOD_NS / 2.0 + $urandom_range(0, 999) / 1000.0);
+    assert_core_reset();
+    expect_core_reset();
+    $display("INFO %0.3f ns rst_core_n asserted while trio %0d waits", $realtime, early);
+    wait_front_end();
+    wait_until(next_start_allowed());
+    #($urandom_range(0, 4000) / 1000.0);
+    rst_core_n = 1'b1;
+    burst = new_burst();
+    void'(add_compressed(burst, 800, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_now(burst);
+    settle($sformatf("rst_core_n while trio %0d waits", early));
+  endtask
+
   task automatic test_resets();
     for (int i = 0; i < 2; i++) begin
       for (int which = 0; which <= TRIOS; which++) begin
         reset_event(which, (i + which) % 2 == 1);
       end
     end
+    for (int k = 0; k < TRIOS; k++) reset_while_waiting(k);
   endtask
 
   task automatic test_phases();
