@@ -70,7 +70,9 @@ def check():
             lines += ["", f"worst delay {worst_delay:.1f} ps (limit {args.delay_limit:.0f}), "
                           f"arrival spread {spread:.1f} ps (limit {args.spread_limit:.0f}), "
                           f"delay spread {delay_spread:.1f} ps: {'met' if met else 'MISSED'}", "", ""]
-    header = ["Gray pointer buses, launch register to synchroniser first stage", "",
+    source = odb.relative_to(ROOT) if odb.is_relative_to(ROOT) else odb
+    header = ["Gray pointer buses, launch register to synchroniser first stage",
+              f"Written by checks/graybus.py from {source}" + (f" and {args.spef}" if spef else ""), "",
               "latency:   launch clock arrival at the launch register's clock pin (0 with ideal clocks)",
               "clk-to-Q:  launch clock pin to the register's output",
               "wire+cell: register output to the first stage's D pin",
@@ -81,7 +83,7 @@ def check():
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(header + lines))
     print("\n".join(lines))
-    note(f"{odb.relative_to(ROOT) if odb.is_relative_to(ROOT) else odb}; {'; '.join(sorted(conditions))}; "
+    note(f"{source}; {'; '.join(sorted(conditions))}; "
          f"report {args.report}")
     if any("ideal" in condition or "estimated" in condition for condition in conditions):
         note("before the clock tree or without extracted parasitics, these are estimates")
