@@ -2,7 +2,6 @@
 import argparse
 import random
 import re
-from pathlib import Path
 
 from common import PLATFORM, ROOT, Miss, figure, finish, need, note, openroad, run
 from netlist import Module, directions
