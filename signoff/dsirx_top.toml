@@ -4,8 +4,12 @@ design = "designs/dsirx_top.json"
 [files]
 synth = "build/dsirx_top/synth/1_2_yosys.v"
 
+# The partition's hand-off views, written from its routed database.
 [[macro]]
 name = "dsirx_trio"
+lef = "build/dsirx_trio/views/dsirx_trio.lef"
+gds = "build/dsirx_trio/6_final.gds"
+lib = { slow = "build/dsirx_trio/views/dsirx_trio_SS.lib", typical = "build/dsirx_trio/views/dsirx_trio_TT.lib", fast = "build/dsirx_trio/views/dsirx_trio_FF.lib" }
 
 [[mode]]
 name = "func"

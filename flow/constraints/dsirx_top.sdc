@@ -102,6 +102,36 @@ for {set chain 0} {$chain < 27} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# SCAN ENABLE
+# The flow leaves scan_en free, so its nets to the scan multiplexers, the clock
+# gates' test enables and the partitions get a delay on each clock for repair.
+# It is a static tester signal that never changes within a shift or capture, so
+# its paths from one clock to registers of another are false.
+if {$mode eq "flow"} {
+  set scan_clocks [list core_clk rclk0 rclk1 rclk2 rclk3]
+  foreach clock $scan_clocks {
+    set period [expr {$clock eq "core_clk" ? $core_period : $rclk_period}]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max [expr {$period / 2}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+  }
+  foreach launch $scan_clocks {
+    foreach capture $scan_clocks {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+      }
+    }
+  }
+}
+
+# CONFIGURATION CROSSING
+# cfg_scramble_en is a static setting from a core_clk register that each
+# partition takes into its own rclk domain through a synchroniser, at the start
+# of a burst. It is bounded like the partitions' crossings, with no hold check.
+set scramble_pins [get_pins u_trio*/cfg_scramble_en]
+set_max_delay 700 -ignore_clock_latency -to $scramble_pins
+set_false_path -hold -to $scramble_pins
+
 # RESETS
 # The reset ports are asynchronous. rst_core_n reaches the clear pins of the
 # top's reset synchroniser and, like each rst_rclkK_n, a partition that

@@ -93,6 +93,20 @@ for {set chain 0} {$chain < 6} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# SCAN ENABLE
+# The flow leaves scan_en free, so its nets to the scan multiplexers and the
+# clock gates' test enables get a delay on each clock for repair. It is a
+# static tester signal that never changes within a shift or capture, so its
+# paths from one clock to registers of the other are false.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$rclk_outside -max [expr {$rclk_period / 2}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$rclk_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks rclk]
+  set_false_path -from [get_clocks rclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
+
 # RESETS
 # Both reset ports are asynchronous and reach only the clear pins of reset
 # synchronisers. They are bounded like a crossing, with no hold check.
@@ -110,6 +124,10 @@ set sync_first [get_cells -hierarchical -filter "ref_name !~ DFFASR*" */stage1*]
 set sync_data [get_pins -of_objects $sync_first -filter "lib_pin_name == D"]
 set_max_delay 700 -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
+
+# The input itself has no clock, so the bound also starts at the pin.
+set_max_delay 700 -ignore_clock_latency -from [get_ports cfg_scramble_en]
+set_false_path -hold -from [get_ports cfg_scramble_en]
 
 # The EB storage is written on rclk and read on core_clk by the fetch registers,
 # without a synchroniser: an entry is read only after its write pointer has

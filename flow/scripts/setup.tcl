@@ -68,7 +68,7 @@ proc check_constraints {} {
   set other {}
   set listing 0
   foreach line [split $messages "\n"] {
-    if {[regexp {unconstrained endpoints} $line]} {
+    if {[regexp {unconstrained endpoints?\.?$} $line]} {
       set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
       set paths [find_timing_paths -to [get_pins $name] -group_path_count 1]
