@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/synth.mk
 include flow/physical.mk
 include model/model.mk
+include checks/checks.mk
 .DEFAULT_GOAL := help
 
 .PHONY: help
