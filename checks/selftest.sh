@@ -31,6 +31,18 @@ expect_failure() {
   fi
 }
 
+# The flow's databases are copied first, so that a stage rerun beside the
+# self-test does not pull them away halfway.
+mkdir -p $out/inputs
+for name in SELFTEST_ODB SELFTEST_FLOORPLAN SELFTEST_TOP_ODB; do
+  if cp "${!name}" $out/inputs/$name.odb; then
+    printf -v $name '%s' $out/inputs/$name.odb
+  else
+    echo "selftest: input ${!name} is missing"
+    failed=$((failed + 1))
+  fi
+done
+
 make_fault() {
   local script=$1 source=$2 result=$3
   ODB=$source FAULT_ODB=$result openroad -exit -no_init -no_splash "$script" > "$result.log" 2>&1 || {
