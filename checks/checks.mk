@@ -4,10 +4,10 @@ CHECKS_PYTHON = cd $(CHECKS_ROOT) && PYTHONDONTWRITEBYTECODE=1 THREADS=$(CHECKS_
 
 # INPUTS
 # Every check reads the stage named here, as database, netlist and SPEF of
-# each level. Until routing exists, CHECKS_STAGE=4_place CHECKS_ESTIMATED=1
-# runs them on the placed databases with the placement estimates, and the
-# checks that need a clock tree or extracted parasitics fail as incomplete.
-CHECKS_STAGE ?= 6_route
+# each level. CHECKS_ESTIMATED=1 takes the placement estimate of the
+# parasitics instead, for an earlier stage (CHECKS_STAGE=5_cts, or 4_place,
+# where the checks that need a clock tree fail).
+CHECKS_STAGE ?= 6_final
 CHECKS_ESTIMATED ?=
 checks_odb = build/$(1)/$(CHECKS_STAGE).odb
 checks_netlist = build/$(1)/$(CHECKS_STAGE).v
