@@ -25,12 +25,19 @@ scan_dsirx_trio = SCAN_CHAINS='rclk rclk rclk rclk rclk core_clk'
 scan_dsirx_top = SCAN_CHAINS='$(strip $(foreach chain,$(shell seq 0 23),-) core_clk core_clk core_clk)'
 place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=1
 place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=0
+cts_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
+grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LAYER_ADJUSTMENT=0.25
+final_dsirx_trio = CORNERS='SS FF'
+cts_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
+grt_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LAYER_ADJUSTMENT=0.25
+final_dsirx_top = CORNERS='SS FF'
 
 # INPUTS
 netlist = build/$(1)/synth/1_2_yosys.v
 sdc = $(or $(SDC_$(1)),flow/constraints/$(1).sdc)
 common = flow/scripts/setup.tcl
-trio_views = $(TRIO_VIEWS)/dsirx_trio.lef $(TRIO_VIEWS)/dsirx_trio_SS.lib
+trio_views = $(TRIO_VIEWS)/dsirx_trio.lef $(foreach corner,SS TT FF,$(TRIO_VIEWS)/dsirx_trio_$(corner).lib) \
+  $(TRIO_VIEWS)/dsirx_trio_SS.latency
 top_inputs = $(if $(filter dsirx_top,$(1)),$(trio_views))
 
 environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=build/$(1) \
@@ -120,14 +127,59 @@ $(foreach level,$(LEVELS),$(eval $(call physical_level,$(level))))
 
 # PARTITION ABSTRACT
 # The LEF and one Liberty view per corner, each written in a session of its
-# own, from the SDC without a driving cell on the clock ports.
+# own from the routed database, with the SDC without a driving cell on the
+# clock ports.
 $(foreach corner,SS TT FF,$(eval $(call stage,dsirx_trio,views_$(corner),write_views.tcl,\
-  build/dsirx_trio/4_place.odb $(call sdc,dsirx_trio) flow/scripts/write_views.tcl,\
+  build/dsirx_trio/6_final.odb $(call sdc,dsirx_trio) flow/scripts/write_views.tcl,\
   $(TRIO_VIEWS)/dsirx_trio_$(corner).lib,CORNER=$(corner) WRITE_VIEWS=1)))
-$(TRIO_VIEWS)/dsirx_trio.lef: $(TRIO_VIEWS)/dsirx_trio_SS.lib
+$(TRIO_VIEWS)/dsirx_trio.lef $(TRIO_VIEWS)/dsirx_trio_SS.latency: $(TRIO_VIEWS)/dsirx_trio_SS.lib
 
 .PHONY: views-dsirx_trio
 views-dsirx_trio: $(foreach corner,SS TT FF,$(TRIO_VIEWS)/dsirx_trio_$(corner).lib)
+
+# CLOCK TREE TO GDS
+# Each level builds its own clock tree. From there the stages are shared:
+# global route with repair, detailed route, fill and the final database, and
+# the GDS merged with the cells' and macros' own layouts.
+cells_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+cells_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_lef_dsirx_top = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TRIO_VIEWS)/dsirx_trio.lef
+macro_gds_dsirx_top = build/dsirx_trio/6_final.gds
+
+define routed_level
+$(call stage,$(1),5_cts,cts_$(subst dsirx_,,$(1)).tcl,\
+  build/$(1)/4_place.odb $(call sdc,$(1)) flow/scripts/cts_$(subst dsirx_,,$(1)).tcl \
+  flow/scripts/check_supplies.tcl $(call top_inputs,$(1)),\
+  build/$(1)/5_cts.odb,$(layers_$(1)) $(cts_$(1)))
+$(call stage,$(1),5_grt,global_route.tcl,\
+  build/$(1)/5_cts.odb $(call sdc,$(1)) flow/scripts/global_route.tcl $(call top_inputs,$(1)),\
+  build/$(1)/5_grt.odb,$(layers_$(1)) $(grt_$(1)))
+$(call stage,$(1),6_route,detail_route.tcl,\
+  build/$(1)/5_grt.odb flow/scripts/detail_route.tcl $(call top_inputs,$(1)),\
+  build/$(1)/6_route.odb,$(layers_$(1)))
+$(call stage,$(1),6_final,final.tcl,\
+  build/$(1)/6_route.odb $(call sdc,$(1)) flow/scripts/final.tcl flow/scripts/check_supplies.tcl \
+  $(call top_inputs,$(1)),\
+  build/$(1)/6_final.odb,$(final_$(1)))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/scripts/merge_gds.py $(macro_gds_$(1))
+	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd design=$(1) \
+	  -rd def_file=build/$(1)/6_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(cells_lef) $(macro_lef_$(1))" -rd gds_files="$(macro_gds_$(1)) $(cells_gds)" \
+	  -rd allow_empty='fakeram.*' -rd out_file=$$@.new > build/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/6_gds.log; exit 1; }
+	mv $$@.new $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): build/$(1)/5_cts.odb
+grt-$(1): build/$(1)/5_grt.odb
+route-$(1): build/$(1)/6_route.odb
+final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/6_final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call routed_level,$(level))))
 
 # Synthesis keeps its own key, so asking it first costs a hash when nothing
 # changed. SYNTH_FIRST=0 takes the netlists as they stand.

@@ -21,12 +21,12 @@ against = "pin"
 
 [[timing.port]]
 name = "eb_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.82]
 
 [[timing.port]]
 name = "sts_*"
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.82]
 
 [[timing.port]]
 name = "*"

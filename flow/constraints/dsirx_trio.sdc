@@ -65,14 +65,16 @@ set_input_delay -clock rclk -max 1050 $front_end
 
 # CORE SIDE
 # The read-enable loop closes in one core_clk cycle across the top: 150 ps from
-# a partition register to its pin, 400 ps over the top, 150 ps from the pin to a
-# partition register. Every north-edge port gets the partition's share, an
-# input delay of 850 ps and an output delay of 850 ps from the mean arrival.
+# a partition register to its pin, 400 ps over the top and 150 ps from the pin
+# to a partition register. Uncertainty and setup are paid once for the whole
+# loop, out of what the 700 ps leave, so the partition's inputs keep 150 ps
+# after both and its outputs 150 ps after the uncertainty. The delays count
+# from the mean arrival.
 set core_outside [at_mean_arrival core_clk]
 set core_outputs [get_ports {eb_* sts_*} -filter "direction == output"]
-set_input_delay {*}$core_outside -max 850 [get_ports eb_rd_en]
+set_input_delay {*}$core_outside -max 785 [get_ports eb_rd_en]
 set_input_delay {*}$core_outside -min 0 [get_ports eb_rd_en]
-set_output_delay {*}$core_outside -max 850 $core_outputs
+set_output_delay {*}$core_outside -max 820 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # SCAN

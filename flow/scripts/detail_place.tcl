@@ -2,7 +2,9 @@ source [file dirname [info script]]/setup.tcl
 
 open_stage $build/4_scan_stitch.odb
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Once the flops are scan flops, repair may size them (SDFHx1 to x4) but
+# never bring back a plain or falling-edge flop.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
 
 # LEGALISATION
 set_placement_padding -global -left 1 -right 1

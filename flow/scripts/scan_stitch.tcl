@@ -40,31 +40,73 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Flops behind one clock gate share a branch of the tree, and a chain that
+# hops between branches meets their skew on every hop, which costs hold
+# buffers. The flops of each gated clock therefore form one unit that the
+# chain passes through in one go. Every other flop is a unit of its own.
+proc units_of {insts} {
+  set units {}
+  foreach inst $insts {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $clock_net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend units [$clock_net getName] $inst
+    } else {
+      dict lappend units [$inst getName] $inst
+    }
+  }
+  return [dict values $units]
+}
+
+proc unit_location {unit} {
+  set xs {}
+  set ys {}
+  foreach inst $unit {
+    lassign [location $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A unit of several flops is run through in the same serpentine order.
+proc flatten {units} {
+  set order {}
+  foreach unit $units {
+    if {[llength $unit] == 1} {
+      lappend order [lindex $unit 0]
+    } else {
+      lappend order {*}[flatten [serpentine [lmap inst $unit {list $inst}] 0]]
+    }
+  }
+  return $order
+}
+
 # Within a strip the chain runs down the western half and back up the eastern
 # half, in bands of a few rows that alternate direction, so that it starts and
 # ends near the scan ports on the north edge.
 set band 2.16
-proc serpentine {insts downwards} {
+proc serpentine {units downwards} {
   global band
   set keyed {}
-  foreach inst $insts {
-    lassign [location $inst] x y
+  foreach unit $units {
+    lassign [unit_location $unit] x y
     set row [expr {int(floor($y / $band))}]
     if {$downwards} {
       set row [expr {-$row}]
     }
     set along [expr {($row % 2 == 0) ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row $along $unit]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 proc order_chain {insts} {
-  set by_x [lsort -real -index 0 [lmap inst $insts {list {*}[location $inst] $inst}]]
+  set by_x [lsort -real -index 0 [lmap unit [units_of $insts] {list {*}[unit_location $unit] $unit}]]
   set half [expr {[llength $by_x] / 2}]
   set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 2}]
   set east [lmap entry [lrange $by_x $half end] {lindex $entry 2}]
-  return [concat [serpentine $west 1] [serpentine $east 0]]
+  return [flatten [concat [serpentine $west 1] [serpentine $east 0]]]
 }
 
 # Where scan enters on the west edge and leaves on the east edge, a chain
@@ -73,13 +115,13 @@ proc order_chain {insts} {
 proc order_across {insts} {
   global band
   set keyed {}
-  foreach inst $insts {
-    lassign [location $inst] x y
+  foreach unit [units_of $insts] {
+    lassign [unit_location $unit] x y
     set column [expr {int(floor($x / $band))}]
     set along [expr {($column % 2 == 0) ? $y : -$y}]
-    lappend keyed [list $column $along $inst]
+    lappend keyed [list $column $along $unit]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  return [flatten [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]]
 }
 
 proc port_location {name} {

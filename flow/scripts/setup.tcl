@@ -8,17 +8,25 @@ source $platform/liberty_suppressions.tcl
 
 # LIBERTY
 # All three flavours are read because synthesis picks from LVT, RVT and SLVT.
-# The SRAM has a typical view only, read at every corner.
-foreach vt {L R SL} {
-  foreach view [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                  SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$view
-  }
+# The SRAM has a typical view only, read at every corner. Repair after the
+# clock tree sees SS and FF together, one scene each (CORNERS).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-if {$level eq "dsirx_top"} {
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty $::env(TRIO_VIEWS)/dsirx_trio_$corner.lib
+foreach lib_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {L R SL} {
+    foreach view [list AO_${vt}VT_${lib_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${lib_corner}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${lib_corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${lib_corner}_nldm_211120.lib.gz \
+                    SEQ_${vt}VT_${lib_corner}_nldm_220123.lib] {
+      read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_$view
+    }
+  }
+  if {$level eq "dsirx_top"} {
+    read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty {*}$scene $::env(TRIO_VIEWS)/dsirx_trio_$lib_corner.lib
+  }
 }
 
 # PROCEDURES
@@ -37,6 +45,26 @@ proc read_physical {} {
 proc open_stage {odb} {
   read_db $odb
   read_constraints
+}
+
+# After the tree the clocks are propagated and the port budgets count from
+# the registers' mean arrival, which needs the wires' parasitics first.
+proc open_built_stage {odb parasitics} {
+  global platform
+  read_db $odb
+  source $platform/setRC.tcl
+  set_clock_wires
+  estimate_parasitics $parasitics
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $parasitics
+}
+
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5
+# with 19 ohm/um.
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer M5
 }
 
 proc save_stage {name} {
@@ -167,4 +195,62 @@ proc check_macros {} {
       }
     }
   }
+}
+
+# Worst and total setup slack, failing endpoints and worst hold slack of each
+# path group at each corner, in ps, one line each. Paths go beside the summary.
+proc report_stage {stage} {
+  global build corners
+  set reports $build/reports
+  set summary [open $reports/timing_$stage.rpt w]
+  puts $summary [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" corner group setup_wns setup_tns failing \
+    hold_wns hold_tns failing]
+  foreach scene $corners {
+    set scenes [expr {[llength $corners] > 1 ? [list -scenes $scene] : {}}]
+    foreach group [sta::path_group_names] {
+      if {$group eq "unconstrained"} {
+        continue
+      }
+      set figures {}
+      foreach delay {max min} {
+        set paths [find_timing_paths {*}$scenes -path_delay $delay -path_group [list $group] \
+          -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1e6]
+        if {[llength $paths] == 0} {
+          lappend figures - - -
+          continue
+        }
+        set total 0.0
+        set failing 0
+        foreach path $paths {
+          set slack [$path slack]
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        lappend figures [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] \
+          [format %.1f [sta::time_sta_ui $total]] $failing
+      }
+      puts $summary [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" $scene [string map {" " _} $group] {*}$figures]
+    }
+    report_checks {*}$scenes -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+      -digits 1 > $reports/timing_${stage}_${scene}_setup.rpt
+    report_checks {*}$scenes -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+      -digits 1 > $reports/timing_${stage}_${scene}_hold.rpt
+  }
+  close $summary
+  puts [exec cat $reports/timing_$stage.rpt]
+}
+
+# Insertion delay and skew of each clock at each corner.
+proc report_clocks {stage} {
+  global build corners
+  set file $build/reports/clocks_$stage.rpt
+  close [open $file w]
+  foreach scene $corners {
+    set scenes [expr {[llength $corners] > 1 ? [list -scenes $scene] : {}}]
+    report_clock_latency {*}$scenes -include_internal_latency -digits 1 >> $file
+    report_clock_skew {*}$scenes -setup -include_internal_latency -digits 1 >> $file
+  }
+  puts [exec cat $file]
 }

@@ -1,0 +1,210 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage $build/4_place.odb
+source $platform/setRC.tcl
+set_clock_wires
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set core_clk [$block findNet core_clk]
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc add_buffer {name master x y input output} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc arrival_ps {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times core_clk SS]]
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts SRAMs and partitions on one macro tree of their own,
+# which comes out far from the registers. Both are taken off core_clk first.
+# The SRAMs go back onto the register tree's leaves once it is built, and the
+# partitions get a symmetric trunk of their own.
+set sram_pins {}
+set partition_pins {}
+foreach iterm [$core_clk getITerms] {
+  switch [[[$iterm getInst] getMaster] getName] {
+    fakeram_256x64 { lappend sram_pins $iterm }
+    dsirx_trio { lappend partition_pins [list [[$iterm getInst] getName] $iterm] }
+  }
+}
+set partition_pins [lmap entry [lsort -dictionary -index 0 $partition_pins] {lindex $entry 1}]
+if {[llength $sram_pins] != 9 || [llength $partition_pins] != 4} {
+  error "core_clk reaches [llength $sram_pins] SRAMs and [llength $partition_pins] partitions"
+}
+foreach iterm [concat $sram_pins $partition_pins] {
+  $iterm disconnect
+}
+
+# FRONT-END CLOCKS
+# Each rclk runs from its south pin straight up into its partition, with one
+# buffer in the port band so that the port drives a single cell.
+foreach trio {0 1 2 3} {
+  set net [$block findNet rclk$trio]
+  set pin [lindex [$net getITerms] 0]
+  lassign [centre_of $pin] x y
+  set feed [odb::dbNet_create $block rclk${trio}_partition]
+  $pin disconnect
+  $pin connect $feed
+  add_buffer rclk${trio}_port_buffer $buffer $x [expr {$y - round(2.0 * $dbu)}] $net $feed
+}
+
+# REGISTER TREE
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# SRAM CLOCKS
+# Each SRAM clock pin joins the leaf net of the nearest register-tree buffer
+# on the ungated part of the tree.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf*_core_clk [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set drives_register 0
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $inst
+  }
+}
+puts "Register-tree leaves: [llength $leaves]"
+foreach iterm $sram_pins {
+  lassign [centre_of $iterm] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts "[[$iterm getInst] getName]/clk on [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+}
+
+# PARTITION TRUNK
+# An H from the core_clk pin: one buffer under the pin, one at the die centre
+# above the partitions, one between each pair of partitions, each of which
+# drives the pins of its pair over equal wires.
+lassign [centre_of [lindex $partition_pins 0]] west_x pin_y
+set xs [lmap iterm $partition_pins {lindex [centre_of $iterm] 0}]
+set centre_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}]
+set trunk_y [expr {$pin_y + round(4.0 * $dbu)}]
+set top_pin [lindex [[$block findBTerm core_clk] getBBox] 0]
+set root_y [expr {[[$block getCoreArea] yMax] - round(6.0 * $dbu)}]
+
+set trunk_root [odb::dbNet_create $block core_clk_trunk_root]
+set trunk_centre [odb::dbNet_create $block core_clk_trunk_centre]
+add_buffer core_clk_trunk_root_buffer $buffer $centre_x $root_y $core_clk $trunk_root
+add_buffer core_clk_trunk_centre_buffer $buffer $centre_x $trunk_y $trunk_root $trunk_centre
+foreach side {west east} pair {{0 1} {2 3}} {
+  set net [odb::dbNet_create $block core_clk_trunk_$side]
+  set x [expr {([lindex $xs [lindex $pair 0]] + [lindex $xs [lindex $pair 1]]) / 2}]
+  add_buffer core_clk_trunk_${side}_buffer $buffer $x $trunk_y $trunk_centre $net
+  foreach index $pair {
+    [lindex $partition_pins $index] connect $net
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# The partition's registers sit its own insertion delay behind its pin
+# (from its view). Delay buffers in the trunk, or ahead of the register tree,
+# bring the partitions' registers to the top registers' mean arrival at SS.
+set latency_file [open $::env(TRIO_VIEWS)/dsirx_trio_SS.latency]
+set partition_latency [dict get [read $latency_file] core_clk]
+close $latency_file
+set delay_cell [$db findMaster BUFx4f_ASAP7_75t_L]
+set ::clock_tree_built 1
+for {set round 0} {$round < 8} {incr round} {
+  set register_mean [mean_clock_arrival core_clk SS]
+  set pins [lmap iterm $partition_pins {arrival_ps [[$iterm getInst] getName]/core_clk}]
+  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / 4.0}]
+  set offset [expr {$pin_mean + $partition_latency - $register_mean}]
+  puts [format "Balance round %d: registers %.1f ps, partition pins %s ps, partition registers %.1f ps, offset %.1f ps" \
+    $round $register_mean [lmap pin $pins {format %.1f $pin}] [expr {$pin_mean + $partition_latency}] $offset]
+  if {abs($offset) < 15.0} {
+    break
+  }
+  set name core_clk_balance_$round
+  set net [odb::dbNet_create $block ${name}_net]
+  if {$offset < 0} {
+    # The partitions come early: one more stage at the top of their trunk.
+    set root [$block findInst core_clk_trunk_centre_buffer]
+    set input [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    lassign [$root getLocation] x y
+    add_buffer $name $delay_cell $x [expr {$y + round(8.0 * $dbu)}] $input $net
+  } else {
+    # The top's registers come early: one stage ahead of the register tree.
+    set port_loads [lmap iterm [$core_clk getITerms] {
+      expr {[[$iterm getInst] getName] eq "core_clk_trunk_root_buffer" ? [continue] : $iterm}
+    }]
+    foreach iterm $port_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre_of [lindex $port_loads 0]] x y
+    add_buffer $name $delay_cell $x [expr {$y + round(2.0 * $dbu)}] $core_clk $net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clocks 5_tree
+
+# POST-TREE REPAIR
+# The port budgets now follow the tree, so the SDC is read again. Setup and
+# hold are repaired at SS and FF together.
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_pre_repair
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -repair_tns 100 -skip_last_gasp
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose -report_file_name $build/reports/placement_cts.rpt
+
+global_connect
+source [file dirname [info script]]/check_supplies.tcl
+estimate_parasitics -placement
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]/core_clk
+  puts [format "%s arrives at %.1f ps" $name [arrival_ps $name]]
+}
+report_clocks 5_cts
+report_stage 5_cts
+report_design_area
+save_stage 5_cts
