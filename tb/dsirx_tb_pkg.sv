@@ -111,6 +111,7 @@ package dsirx_tb_pkg;
     int burst_id;
     int first_item;                   // packet's first sync item on every trio
     int last_item;
+    bit received;
     bit [63:0] data [LINE_WORDS];
     bit [63:0] mask [LINE_WORDS];
 
@@ -123,6 +124,7 @@ package dsirx_tb_pkg;
       burst_id = 0;
       first_item = 0;
       last_item = 0;
+      received = 0;
       foreach (data[i]) begin
         data[i] = '0;
         mask[i] = '0;

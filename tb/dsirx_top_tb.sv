@@ -376,6 +376,7 @@ module dsirx_top_tb;
         expected.pop_front();
       end
       $display("INFO %0.3f ns line %0d received", $realtime, expected[0].id);
+      expected[0].received = 1;
       expected.pop_front();
       return;
     end
@@ -406,15 +407,33 @@ module dsirx_top_tb;
     rst_core_n = 1'b0;
   endtask
 
+  // A pulse of rst_core_n that falls and rises between two edges is seen by no edge, yet the reset
+  // synchroniser holds the logic in reset for the next two edges.
+  real last_edge_time;
+  int pulse_cycles;
+
+  initial begin
+    last_edge_time = 0.0;
+    pulse_cycles = 0;
+  end
+
   always @(posedge core_clk) begin
+    bit pulse_check;
     reset_seen_before <= reset_seen;
     reset_seen <= !rst_core_n && (reset_fall_time < $realtime);
+    pulse_check = (pulse_cycles == 3);
+    if (rst_core_n && reset_fall_time > last_edge_time) begin
+      pulse_cycles = 3;
+    end else if (pulse_cycles > 0) begin
+      pulse_cycles--;
+    end
+    last_edge_time = $realtime;
     if (monitor_on) begin
       logic [143:0] config_now;
       config_now = config_vector();
 
       // reset values
-      if (!rst_core_n && reset_seen) begin
+      if (!rst_core_n && reset_seen || pulse_check) begin
         if (lb_valid !== 1'b0) fail("lb_valid is high during rst_core_n");
         if (config_now !== config_expected(config_reset)) fail("cfg_* not at reset values during rst_core_n");
         if (cfg_update !== 1'b0) fail("cfg_update high during rst_core_n");
@@ -425,7 +444,7 @@ module dsirx_top_tb;
         end
       end
 
-      if (rst_core_n && !reset_seen) begin
+      if (rst_core_n && !reset_seen && pulse_cycles == 0) begin
         // read port
         if (hold_valid && lb_valid !== 1'b1) fail("lb_valid fell before its word transferred");
         if (hold_valid && lb_data !== hold_data) fail("lb_data changed before its word transferred");
@@ -1073,6 +1092,19 @@ module dsirx_top_tb;
     burst.crc_errors = 1;
     send_plain(burst, 6.0);
     settle("coding error on every trio");
+
+    // An illegal state as the last state of the word that carries only the payload CRC: trio 3
+    // loses its lock on that word, one word before the post word of the others.
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+    line = add_compressed(burst, 8 * $urandom_range(20, 100) + 6, ARRIVE_NEVER, COUNT_YES);
+    burst.finish();
+    burst.corrupt_symbol[3] = WORD_SYMBOLS * line.last_item + WORD_SYMBOLS - 1;
+    burst.corrupt_kind[3] = CORRUPT_ONES;
+    burst.deskew_low = 1;
+    burst.deskew_high = 1;
+    send_plain(burst, 6.0);
+    settle("coding error in the CRC word of trio 3");
   endtask
 
   task automatic test_header_crc();
@@ -1387,9 +1419,38 @@ module dsirx_top_tb;
       end
       core_period = nominal_period;
       if (sts_overflow[early] !== 1'b1) fail($sformatf("no EB overflow on trio %0d with the slow core clock", early));
-      $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first", $realtime, sts_overflow,
-               cycles, early);
+      $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first, %0.1f words after its first",
+               $realtime, sts_overflow, cycles, early, ($realtime - fe[early].sync_time) / (RCLK_PERIOD_NS / 2.0));
       settle($sformatf("EB overflow on trio %0d", early));
+    end
+
+    // Bursts that end around the point where the first EB fills: each either arrives whole or
+    // overflows, which drops its line and counts one deskew error.
+    for (int i = 0; i < 13; i++) begin
+      LineExp line;
+      int early;
+      int deskew_before;
+      early = i % TRIOS;
+      burst = new_burst();
+      line = add_compressed(burst, 8 * (297 + 2 * i) - 2, ARRIVE_MAY, COUNT_YES);
+      burst.deskew_low = 0;
+      burst.deskew_high = 1;
+      burst.finish();
+      for (int k = 0; k < TRIOS; k++) begin
+        skew[k] = 24.0;
+        modes[k] = ROUND_NEAREST;
+      end
+      skew[early] = 0.0;
+      deskew_before = int'(sts_deskew_errors);
+      core_period = SLOW_CORE_PERIOD_NS;
+      send(burst, skew, modes);
+      wait_front_end();
+      core_period = nominal_period;
+      settle($sformatf("burst of %0d words ending near a full EB", burst.words[0].size()));
+      if (int'(sts_deskew_errors) - deskew_before != (line.received ? 0 : 1)) begin
+        fail($sformatf("line %s with %0d deskew errors", line.received ? "received" : "lost",
+                       int'(sts_deskew_errors) - deskew_before));
+      end
     end
 
     // the sticky bit stays through a good burst and falls at a status clear
@@ -1449,6 +1510,23 @@ module dsirx_top_tb;
       burst.finish();
       send_plain(burst, 6.0);
       settle("next burst alone");
+    end
+
+    // rst_core_n pulses shorter than a core cycle, at random phases of every clock, after traffic
+    // has moved the EB pointers
+    for (int i = 0; i < 16; i++) begin
+      #($urandom_range(0, 5000) / 1000.0);
+      assert_core_reset();
+      expect_core_reset();
+      #($urandom_range(100, 900) / 1000.0);
+      rst_core_n = 1'b1;
+      #(20.0);
+      burst = new_burst();
+      add_dcs(burst, 8'h44, $urandom, 2, 0);
+      burst.add_other_long(8'h29, 8 * $urandom_range(1, 12), 0);
+      burst.finish();
+      send_plain(burst, 6.0);
+      settle("burst after a short rst_core_n pulse");
     end
   endtask
 
