@@ -300,7 +300,7 @@ class TrioReceiver:
 
 # DESKEW BAND
 def wait_cycles(eb_entries):
-    return ((eb_entries - 12) * 7) // 6
+    return ((eb_entries - 12) * 7 + 3) // 6
 
 
 def band_margins(eb_entries, observation_error=10 / 3):

@@ -28,7 +28,7 @@ module dsirx_deskew
   output logic [3:0]      overflow_rise
 );
 
-  localparam int WAIT_CYCLES = ((EB_ENTRIES - 12) * 7) / 6;
+  localparam int WAIT_CYCLES = ((EB_ENTRIES - 12) * 7 + 3) / 6;
   localparam int FILL_LIMIT = EB_ENTRIES - 12;
   localparam int TIMER_BITS = $clog2(WAIT_CYCLES);
 
