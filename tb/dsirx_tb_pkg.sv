@@ -310,6 +310,7 @@ package dsirx_tb_pkg;
     int sync_types [$];               // sync types of the next scrambled packets, in order
     int corrupt_symbol [TRIOS];       // symbol from the first word that gets a coding error, -1 for none
     int corrupt_kind [TRIOS];
+    int preamble_phase [TRIOS];       // preamble length modulo 14, -1 for any
 
     function new(int burst_id, ConfigExp config_before);
       id = burst_id;
@@ -318,6 +319,7 @@ package dsirx_tb_pkg;
         lock_item[k] = -1;
         corrupt_symbol[k] = -1;
         corrupt_kind[k] = CORRUPT_ZEROS;
+        preamble_phase[k] = -1;
       end
       scramble = config_before.scramble_en;
       config_after = config_before.copy();
@@ -562,6 +564,7 @@ package dsirx_tb_pkg;
     bit active_before;                // fe_active launched at the previous edge
     int corrupt_at;                   // symbol from the first word sent with a coding error, -1 for none
     int corrupt_kind;
+    int preamble_phase;               // preamble length modulo 14, -1 for any
     int sent_symbols;
     logic [2:0] last_code;
     bit glued;                        // a burst began with no low cycle of fe_active before it
@@ -590,6 +593,7 @@ package dsirx_tb_pkg;
       glued = 0;
       corrupt_at = -1;
       corrupt_kind = CORRUPT_ZEROS;
+      preamble_phase = -1;
       sent_symbols = 0;
       last_code = 3'b100;
     endfunction
@@ -689,6 +693,9 @@ package dsirx_tb_pkg;
               default: preamble = $rtoi(exact + 0.5);
             endcase
             if (preamble < PREAMBLE_MIN) preamble = PREAMBLE_MIN;
+          end
+          if (preamble_phase >= 0) begin
+            preamble += (preamble_phase - preamble % CYCLE_SYMBOLS + CYCLE_SYMBOLS) % CYCLE_SYMBOLS;
           end
           lead_symbols = preamble;
           glued = active_before;

@@ -697,6 +697,7 @@ module dsirx_top_tb;
       fe[k].load(burst.words[k], burst.scramble, burst.end_post[k]);
       fe[k].corrupt_at = burst.corrupt_symbol[k];
       fe[k].corrupt_kind = burst.corrupt_kind[k];
+      fe[k].preamble_phase = burst.preamble_phase[k];
       lock = burst.lock_item[k];
       if (lock < 0) begin
         lock = 0;
@@ -1093,18 +1094,24 @@ module dsirx_top_tb;
     send_plain(burst, 6.0);
     settle("coding error on every trio");
 
-    // An illegal state as the last state of the word that carries only the payload CRC: trio 3
-    // loses its lock on that word, one word before the post word of the others.
-    burst = new_burst();
-    void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
-    line = add_compressed(burst, 8 * $urandom_range(20, 100) + 6, ARRIVE_NEVER, COUNT_YES);
-    burst.finish();
-    burst.corrupt_symbol[3] = WORD_SYMBOLS * line.last_item + WORD_SYMBOLS - 1;
-    burst.corrupt_kind[3] = CORRUPT_ONES;
-    burst.deskew_low = 1;
-    burst.deskew_high = 1;
-    send_plain(burst, 6.0);
-    settle("coding error in the CRC word of trio 3");
+    // An illegal state as the last state of the word that carries only the payload CRC, at each of
+    // the 14 symbol positions of an rclk cycle: trio 3 loses its lock on that word, one word before
+    // the post word of the others.
+    for (int position = 0; position < CYCLE_SYMBOLS; position++) begin
+      int symbol;
+      burst = new_burst();
+      line = add_compressed(burst, 8 * $urandom_range(10, 40) + 6, ARRIVE_NEVER, COUNT_YES);
+      burst.finish();
+      symbol = WORD_SYMBOLS * line.last_item + WORD_SYMBOLS - 1;
+      burst.corrupt_symbol[3] = symbol;
+      burst.corrupt_kind[3] = (position % 2) ? CORRUPT_ONES : CORRUPT_ZEROS;
+      burst.preamble_phase[3] = (position - symbol % CYCLE_SYMBOLS + CYCLE_SYMBOLS) % CYCLE_SYMBOLS;
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      send_plain(burst, 6.0);
+      if ((fe[3].lead_symbols + symbol) % CYCLE_SYMBOLS != position) fail("stimulus: coding error not at its position");
+      settle($sformatf("coding error in the CRC word of trio 3 at position %0d", position));
+    end
   endtask
 
   task automatic test_header_crc();
