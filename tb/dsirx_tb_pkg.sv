@@ -31,7 +31,6 @@ package dsirx_tb_pkg;
   localparam int ARRIVE_NEVER = 2;
   localparam int COUNT_NO = 0;        // a missing line adds nothing to sts_lines_dropped
   localparam int COUNT_YES = 1;
-  localparam int COUNT_MAYBE = 2;
 
   // CODING ERRORS
   localparam int CORRUPT_ZEROS = 0;   // state 000

@@ -267,8 +267,10 @@ module dsirx_top_tb;
   end
 
   function automatic void account_missing(LineExp line);
-    if (line.counted == COUNT_YES) drop_low++;
-    if (line.counted != COUNT_NO) drop_high++;
+    if (line.counted == COUNT_YES) begin
+      drop_low++;
+      drop_high++;
+    end
   endfunction
 
   function automatic void submit(Burst burst);
