@@ -23,8 +23,8 @@ layers_dsirx_trio = MAX_ROUTING_LAYER=M5
 layers_dsirx_top = MAX_ROUTING_LAYER=M7
 scan_dsirx_trio = SCAN_CHAINS='rclk rclk rclk rclk rclk core_clk'
 scan_dsirx_top = SCAN_CHAINS='$(strip $(foreach chain,$(shell seq 0 23),-) core_clk core_clk core_clk)'
-place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=1
-place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1 LEGALISE_IN_FENCES=0
+place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1 HARD_FENCES=gray_crossing
+place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1 HARD_FENCES=
 cts_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
 grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LAYER_ADJUSTMENT=0.25
 final_dsirx_trio = CORNERS='SS FF'

@@ -57,3 +57,17 @@ load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Scan chains are stitched after placement. The RTL ties the scan outputs low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Power from the sustained workload, all four trios at the full rate, inside
+# the burst and clear of reset and the idle tail.
+[power]
+workload = "test=workload"
+from_ns = 1000
+to_ns = 5000

@@ -3,6 +3,8 @@ design = "designs/dsirx_trio.json"
 
 [files]
 synth = "build/dsirx_trio/synth/1_2_yosys.v"
+odb = "build/dsirx_trio/6_final.odb"
+gds = "build/dsirx_trio/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +40,17 @@ load_ff = 5.0
 # The SRAM stands in the top-level RTL that the bench runs the partition in.
 [[macro]]
 name = "fakeram_256x64"
+
+# Scan chains are stitched after placement. The RTL ties the scan outputs low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Power from the sustained workload, all four trios at the full rate, inside
+# the burst and clear of reset and the idle tail.
+[power]
+workload = "test=workload"
+from_ns = 1000
+to_ns = 5000

@@ -56,15 +56,20 @@ if {[dict size $fences] > 0} {
   global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
 }
-# The detailed placer crashes (signal 11) on some fences among the top's
-# macros, so there the members are only legalised where they stand.
+# Only the regions named in HARD_FENCES are legalised as fences. The others
+# guide their members only: a fence also keeps every other cell out, and at
+# half occupancy the partition's read-side strip pushed its own input logic to
+# both ends, where the EB read buses met it in a column that global routing
+# could not clear (1,200 overflows on M2 and M4). The detailed placer also
+# crashes (signal 11) on some fences among the top's macros.
 dict for {name fence} $fences {
   lassign $fence group region members
-  if {$::env(LEGALISE_IN_FENCES)} {
+  set hard [expr {$name in $::env(HARD_FENCES)}]
+  if {$hard} {
     set group [odb::dbGroup_create $region $name]
   }
   foreach inst $members {
-    if {$::env(LEGALISE_IN_FENCES)} {
+    if {$hard} {
       $group addInst $inst
     }
     $inst setPlacementStatus PLACED

@@ -11,7 +11,7 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
 
