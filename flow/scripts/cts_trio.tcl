@@ -12,11 +12,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
 # core_clk at the centre of the north edge over the read side. Both trees use
 # large buffers on M4 and M5 only, with the flops' flavour. The EB entries sit
 # behind clock gates, and the levels are balanced across them, which took the
-# rclk skew from 77 to 54 ps and halved the scan hold misses.
+# rclk skew from 77 to 54 ps and halved the scan hold misses. Every gated
+# branch spans the partition's width, because the EB is placed bit by bit, and
+# with doubled spacing on all 52 the hold repair after global routing stalled
+# in rerouting, so the trees take the default rule.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
