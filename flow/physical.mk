@@ -167,9 +167,9 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/scripts/merge_gds.py $(macro
 	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd design=$(1) \
 	  -rd def_file=build/$(1)/6_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(cells_lef) $(macro_lef_$(1))" -rd gds_files="$(macro_gds_$(1)) $(cells_gds)" \
-	  -rd allow_empty='fakeram.*' -rd out_file=$$@.new > build/$(1)/logs/6_gds.log 2>&1 \
+	  -rd allow_empty='fakeram.*' -rd out_file=build/$(1)/6_final.new.gds > build/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/logs/6_gds.log; exit 1; }
-	mv $$@.new $$@
+	mv build/$(1)/6_final.new.gds $$@
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/5_cts.odb

@@ -106,13 +106,16 @@ for {set chain 0} {$chain < 27} {incr chain} {
 # The flow leaves scan_en free, so its nets to the scan multiplexers, the clock
 # gates' test enables and the partitions get a delay on each clock for repair.
 # It is a static tester signal that never changes within a shift or capture, so
-# its paths from one clock to registers of another are false.
+# its paths from one clock to registers of another are false. It settles
+# cycles before the first edge after a switch, so a tenth of the period is
+# left outside. Half, as on scan_in, failed every clock gate's test enable,
+# whose clock pin sits near the root of the tree.
 if {$mode eq "flow"} {
   set scan_clocks [list core_clk rclk0 rclk1 rclk2 rclk3]
   foreach clock $scan_clocks {
     set period [expr {$clock eq "core_clk" ? $core_period : $rclk_period}]
     set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max [expr {$period / 2}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -max [expr {$period / 10}] -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
   }
   foreach launch $scan_clocks {

@@ -26,6 +26,7 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 proc arrival_ps {pin_name} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [dict get $times core_clk SS]]
@@ -71,29 +72,42 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# Each SRAM clock pin joins the leaf net of the nearest register-tree buffer
-# on the ungated part of the tree.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf*_core_clk [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
+# The register tree is walked from the root through its buffers, stopping at
+# the clock gates. Each SRAM gets a buffer of its own beside its clock pin,
+# fed from the net that feeds the nearest leaf buffer, so that it arrives
+# with the registers.
+proc tree_leaves {net} {
+  set leaves {}
   set drives_register 0
-  foreach load [$net getITerms] {
-    if {[[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set below [tree_leaves $output]
+      if {[llength $below] == 0} {
+        lappend leaves $inst
+      } else {
+        lappend leaves {*}$below
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       set drives_register 1
-      break
     }
   }
-  if {$drives_register} {
-    lappend leaves $inst
+  if {$drives_register && [llength $leaves] == 0} {
+    return {}
   }
+  return $leaves
 }
+set leaves [lsort -unique [tree_leaves $core_clk]]
 puts "Register-tree leaves: [llength $leaves]"
+set sram_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach iterm $sram_pins {
   lassign [centre_of $iterm] x y
   set nearest ""
@@ -106,8 +120,12 @@ foreach iterm $sram_pins {
       set nearest $leaf
     }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts "[[$iterm getInst] getName]/clk on [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+  set sram [[$iterm getInst] getName]
+  set net [odb::dbNet_create $block ${sram}_clk]
+  $iterm connect $net
+  add_buffer ${sram}_clk_buffer $sram_buffer [expr {$x + round(3.0 * $dbu)}] $y \
+    [[$nearest findITerm A] getNet] $net
+  puts "$sram/clk fed beside [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
 }
 
 # PARTITION TRUNK
@@ -146,7 +164,7 @@ set partition_latency [dict get [read $latency_file] core_clk]
 close $latency_file
 set delay_cell [$db findMaster BUFx4f_ASAP7_75t_L]
 set ::clock_tree_built 1
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   set register_mean [mean_clock_arrival core_clk SS]
   set pins [lmap iterm $partition_pins {arrival_ps [[$iterm getInst] getName]/core_clk}]
   set pin_mean [expr {[tcl::mathop::+ {*}$pins] / 4.0}]
@@ -182,6 +200,7 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 report_clocks 5_tree
+report_checks -to [get_pins u_trio0/eb_rd_en] -format full_clock_expanded -digits 1 > $build/reports/trunk_5_tree.rpt
 
 # POST-TREE REPAIR
 # The port budgets now follow the tree, so the SDC is read again. Setup and

@@ -3,10 +3,10 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/6_route.odb
 
 # FILL
-# Every gap in the rows gets a filler, so that the wells and rails run
-# through.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Every gap in the rows gets a filler of its neighbours' flavour, so that the
+# wells, implants and rails run through. Decap cells are left out, because
+# placed after routing they can break spacing to the wires.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose -report_file_name $build/reports/placement_final.rpt
 source [file dirname [info script]]/check_supplies.tcl

@@ -8,7 +8,6 @@ tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.map_file = layer_map
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
