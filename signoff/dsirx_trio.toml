@@ -54,3 +54,31 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 from_ns = 1000
 to_ns = 5000
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_scramble_en"]
+to = ["u_descrambler.u_scramble_sync.stage1"]
+reason = "static setting from the top's configuration registers, taken into rclk at the start of a burst"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_read.read_gray", "u_eb_write.write_gray", "u_eb_write.overflow"]
+reason = "EB pointers in a Gray code that changes one bit a step, and the sticky overflow flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rclk_n", "rst_core_n"]
+reason = "asynchronous reset ports, each released through a two-stage reset synchroniser of its domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_stretch", "u_reset.u_core_reset_sync.rst_sync_n", "u_reset.u_core_to_rclk.q", "u_reset.u_rclk_reset_sync.rst_sync_n", "u_reset.u_rclk_to_core.q"]
+reason = "a reset of either domain reaches the other side of the EB through a synchroniser of that side, and its release is echoed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_array.g_entry[*].data"]
+to = ["u_eb_read.ring"]
+reason = "EB words are written on rclk and read on core_clk only after the write pointer that covers them has passed its synchronisers"

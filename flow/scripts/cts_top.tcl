@@ -73,41 +73,42 @@ set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
 # The register tree is walked from the root through its buffers, stopping at
-# the clock gates. Each SRAM gets a buffer of its own beside its clock pin,
-# fed from the net that feeds the nearest leaf buffer, so that it arrives
-# with the registers.
-proc tree_leaves {net} {
-  set leaves {}
-  set drives_register 0
+# the clock gates, and each SRAM clock pin joins the output net of the nearest
+# leaf buffer, so that it arrives with that leaf's registers. A buffer of the
+# SRAM's own, fed from the leaf's input, spread the SRAMs from 251 to 383 ps
+# around a register mean of 318 ps.
+proc drives_register {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set below [tree_leaves $output]
-      if {[llength $below] == 0} {
-        lappend leaves $inst
-      } else {
-        lappend leaves {*}$below
-      }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set drives_register 1
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock] &&
+        ![string match ICG* [$master getName]]} {
+      return 1
     }
   }
-  if {$drives_register && [llength $leaves] == 0} {
-    return {}
+  return 0
+}
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below [tree_leaves $output]
+    if {[llength $below] > 0} {
+      lappend leaves {*}$below
+    } elseif {[drives_register $output]} {
+      lappend leaves $inst
+    }
   }
   return $leaves
 }
 set leaves [lsort -unique [tree_leaves $core_clk]]
 puts "Register-tree leaves: [llength $leaves]"
-set sram_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach iterm $sram_pins {
   lassign [centre_of $iterm] x y
   set nearest ""
@@ -120,12 +121,8 @@ foreach iterm $sram_pins {
       set nearest $leaf
     }
   }
-  set sram [[$iterm getInst] getName]
-  set net [odb::dbNet_create $block ${sram}_clk]
-  $iterm connect $net
-  add_buffer ${sram}_clk_buffer $sram_buffer [expr {$x + round(3.0 * $dbu)}] $y \
-    [[$nearest findITerm A] getNet] $net
-  puts "$sram/clk fed beside [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts "[[$iterm getInst] getName]/clk on [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
 }
 
 # PARTITION TRUNK

@@ -17,6 +17,28 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
 # with doubled spacing on all 52 the hold repair after global routing stalled
 # in rerouting, so the trees take the default rule.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-M5
+
+# CLOCK GATES
+# Each clock gate moves to the centre of the registers it gates, so that its
+# branch starts in the middle of their spread.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none

@@ -16,8 +16,10 @@ estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
 
 # REPAIR ON ROUTED WIRES
-# Repairs move cells, so each is followed by an incremental route.
-repair_design
+# Repairs move cells, so each is followed by an incremental route. Slew and
+# load keep a fifth in hand, because the extracted wires after detailed
+# routing came out up to 10% slower than the global routes' estimate.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

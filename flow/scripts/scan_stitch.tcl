@@ -218,7 +218,14 @@ dict for {clock chains} $plan {
       $scan_input connect $previous
       set previous [output_net $inst]
     }
-    drive_port scan_out\[$chain\] $previous
+    # The port gets a buffer of its own beside the last flop.
+    set port_net [odb::dbNet_create $block scan_out_$chain]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_${chain}_buffer]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    drive_port scan_out\[$chain\] $port_net
     puts $report "chain $chain clock $clock length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     puts "Scan chain $chain on $clock: [llength $order] flops"
   }
