@@ -826,9 +826,15 @@ module dsirx_top_tb;
   endtask
 
   // RESETS
+  // Every reset port rises and falls once before the first clock edge, so that the reset
+  // synchronisers clear on a real edge whatever value a gate-level run gave them at the start.
   task automatic start_up();
+    rst_core_n = 1'b1;
+    rst_rclk_n = '1;
+    #(1.0);
     rst_core_n = 1'b0;
     rst_rclk_n = '0;
+    #(1.0);
     fork
       run_core_clock();
       run_rclk(0);
