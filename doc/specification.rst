@@ -629,9 +629,11 @@ Timing budgets
    * - ``cfg_*``, ``sts_*``
      - 550 ps of output delay
 
-The partition's own port budgets follow from the loop: ``eb_rd_en`` has 850 ps
-of input delay and the ``eb_*`` and ``sts_*`` outputs 850 ps of output delay,
-both against the mean ``core_clk`` arrival.
+The partition's own port budgets follow from the loop, with uncertainty and
+setup paid once for the whole loop. ``eb_rd_en`` has 785 ps of input delay, so
+that 150 ps remain after the 30 ps uncertainty and about 35 ps of setup, and
+the ``eb_*`` and ``sts_*`` outputs have 820 ps of output delay, which leaves
+150 ps after the uncertainty. Both count from the mean ``core_clk`` arrival.
 
 Design for test
 ---------------
