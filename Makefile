@@ -34,8 +34,8 @@ test:
 	@bash .ci/checks
 
 ci-function:
-	$(SIGNOFF) run signoff/dsirx_trio.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/check/dsirx_trio.function
-	$(SIGNOFF) run signoff/dsirx_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/check/dsirx_top.function
+	$(SIGNOFF) run signoff/dsirx_trio.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/check/dsirx_trio.function
+	$(SIGNOFF) run signoff/dsirx_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/check/dsirx_top.function
 
 ci-partition: place-dsirx_trio check-floorplan-dsirx_trio
 	$(SIGNOFF) run signoff/dsirx_trio.toml --early build/dsirx_trio/4_place.odb --out build/check/dsirx_trio.early

@@ -663,3 +663,12 @@ flip-flops, and no chain ends on a synchroniser's first stage.
      - 24 to 26
      - ``core_clk``
      - about 512
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8b23586``. The bench passed every run at both
+levels on it, with 99.8% line and 99.7% branch coverage at the top and full
+coverage of the partition, and the partition's first whole sign-off called for
+no RTL change. From here on an RTL change needs its reason from a report, a
+review or a failing test.
