@@ -18,6 +18,8 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make physical   floorplan to detailed placement of both levels"
 	@echo "make model      reference model self-test and Murphi models (needs rumur)"
+	@echo "make signoff    every level to GDS, sign-off at both levels and the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
 
 # FUNCTION
 .PHONY: bench
@@ -42,3 +44,27 @@ ci-partition: place-dsirx_trio check-floorplan-dsirx_trio
 
 ci-top: synth-dsirx_top
 	$(SIGNOFF) run signoff/dsirx_top.toml --early build/dsirx_top/synth/1_2_yosys.v --out build/check/dsirx_top.early
+
+# SIGN-OFF
+# Every level from its netlist to GDS, the sign-off command at both levels and
+# the project's own checks. It takes hours, so it runs outside CI.
+.PHONY: signoff handoff
+signoff: gds-dsirx_trio views-dsirx_trio gds-dsirx_top
+	-$(SIGNOFF) run signoff/dsirx_trio.toml -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/dsirx_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the partition, and
+# GDS, netlist, SPEF and SDC of the top.
+HANDOFF = build/handoff
+handoff: gds-dsirx_trio views-dsirx_trio gds-dsirx_top
+	mkdir -p $(HANDOFF)
+	cp build/dsirx_trio/6_final.gds $(HANDOFF)/dsirx_trio.gds
+	cp build/dsirx_trio/6_final.v $(HANDOFF)/dsirx_trio.v
+	cp build/dsirx_trio/6_final.spef $(HANDOFF)/dsirx_trio.spef
+	cp build/dsirx_trio/views/dsirx_trio.lef build/dsirx_trio/views/dsirx_trio_*.lib $(HANDOFF)/
+	cp flow/constraints/dsirx_trio.sdc flow/constraints/dsirx_top.sdc $(HANDOFF)/
+	cp build/dsirx_top/6_final.gds $(HANDOFF)/dsirx_top.gds
+	cp build/dsirx_top/6_final.v $(HANDOFF)/dsirx_top.v
+	cp build/dsirx_top/6_final.spef $(HANDOFF)/dsirx_top.spef
