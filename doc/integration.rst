@@ -51,3 +51,19 @@ Configuration
 The host-interface block sees ``cfg_*`` as static levels, with ``cfg_update``
 pulsing at every register write. The registers are written only by DCS long
 writes in the video stream. There is no separate bus.
+
+Power
+-----
+
+The top's M8 and M9 mesh is fed from bumps above it, and our IR-drop analysis
+assumes this bump map, which the chip's bump plan must match or better:
+
+- 16 um pads on a 40 um grid centred on the core, in two rows at y = 38.9 um
+  and y = 78.9 um from the core origin;
+- VDD at x = 31.9, 111.9, 191.9 and 271.9 um in the lower row and at 71.9,
+  151.9, 231.9 and 311.9 um in the upper row, VSS at the other eight places;
+- each pad feeds the M9 straps of its rail that pass under it.
+
+The sign-off configuration of the top lists these feed points, written from
+the power grid by ``flow/scripts/bump_sources.tcl``. The limit on static drop
+is 2.5% at the top and 0.5% inside each partition.
