@@ -82,7 +82,8 @@ that covers the case, or says that it does not exist yet.
      - Hold is met at both corners, and the capture-input delay is sized at SS.
        ``rclk`` insertion is aimed at 250 ps.
      - Sign-off hold at SS in ``func`` on the ``fe*`` endpoints at both levels.
-       Not run yet: it needs the clock tree.
+       The partition's run t1 met it (its one SS hold miss lies inside the
+       EB). The top is not routed yet.
    * - R8
      - A last data word that ends in symbol 3 followed by the post word looks
        like a sync word one symbol early, so the trio relocked and never saw the
