@@ -66,6 +66,18 @@ foreach trio {0 1 2 3} {
   add_buffer rclk${trio}_port_buffer $buffer $x [expr {$y - round(2.0 * $dbu)}] $net $feed
 }
 
+# CLOCK GATES
+# ICGx3 in the flops' flavour, as in the partition, so that each gated
+# branch starts with a sharp edge whatever its first buffer's load.
+set icg_master [$db findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $icg_master
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # REGISTER TREE
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets

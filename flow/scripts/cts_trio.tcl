@@ -36,6 +36,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+
+# The wrapper's ICGx1 drives its branch's first buffer with an 88 ps slew,
+# and its delay then varies with that load, which spread the gated branches
+# over 35 ps. ICGx3 in the flops' flavour, on the same footprint, took the
+# whole rclk spread at this stage from 50 to 29 ps.
+set icg_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $icg_master
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
