@@ -1,0 +1,15 @@
+name,figure,value
+dsirx_trio,bench_trio_gbps,13.716
+dsirx_trio,cell_area_um2,1985.31
+dsirx_trio,core_area_um2,2881.94
+dsirx_trio,die_area_um2,3131.78
+dsirx_trio,excepted_endpoints,416
+dsirx_trio,exceptions,11
+dsirx_trio,hold_slack_ns,0.005047
+dsirx_trio,max_delays_ns,0.7
+dsirx_trio,period_ns,1
+dsirx_trio,power_mw,2.68544
+dsirx_trio,setup_slack_ns,0.008401
+dsirx_trio,synth_cells,11895
+dsirx_trio,timed_endpoints,11650
+dsirx_trio,wire_length_um,97973.4
