@@ -171,7 +171,12 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/scripts/merge_gds.py $(macro
 	  || { tail -n 20 build/$(1)/logs/6_gds.log; exit 1; }
 	mv build/$(1)/6_final.new.gds $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+build/$(1)/reports/$(1)_routed.png: build/$(1)/6_final.gds flow/scripts/gds_picture.py
+	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/gds_picture.py -rd gds=build/$(1)/6_final.gds \
+	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$$@ > build/$(1)/logs/6_picture.log 2>&1
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) picture-routed-$(1)
+picture-routed-$(1): build/$(1)/reports/$(1)_routed.png
 cts-$(1): build/$(1)/5_cts.odb
 grt-$(1): build/$(1)/5_grt.odb
 route-$(1): build/$(1)/6_route.odb

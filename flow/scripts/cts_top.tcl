@@ -83,58 +83,35 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# SRAM CLOCKS
-# The register tree is walked from the root through its buffers, stopping at
-# the clock gates, and each SRAM clock pin joins the output net of the nearest
-# leaf buffer, so that it arrives with that leaf's registers. A buffer of the
-# SRAM's own, fed from the leaf's input, spread the SRAMs from 251 to 383 ps
-# around a register mean of 318 ps.
-proc drives_register {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock] &&
-        ![string match ICG* [$master getName]]} {
-      return 1
-    }
+# SRAM TRUNK
+# Hung on the register tree's nearest leaves, the SRAMs arrived up to 130 ps
+# after the registers, at the end of 30 to 60 um of leaf wire. They stand in
+# the north row near the core_clk pin, so they get an H of their own: a buffer
+# at the row's centre drives one buffer for each of the west pairs, the centre
+# SRAM and the east pairs, and each of those drives a buffer beside every
+# clock pin of its group. Delay buffers ahead of the root buffer later bring
+# the SRAMs to the registers' mean arrival.
+set sram_pins [lmap entry [lsort -integer -index 0 [lmap iterm $sram_pins {
+  list [lindex [centre_of $iterm] 0] $iterm
+}]] {lindex $entry 1}]
+set sram_bottom [tcl::mathfunc::min {*}[lmap iterm $sram_pins {[[$iterm getInst] getBBox] yMin}]]
+set band_y [expr {$sram_bottom - round(3.0 * $dbu)}]
+set sram_xs [lmap iterm $sram_pins {lindex [centre_of $iterm] 0}]
+set sram_root [odb::dbNet_create $block core_clk_sram_root]
+add_buffer core_clk_sram_root_buffer $buffer [expr {([lindex $sram_xs 0] + [lindex $sram_xs end]) / 2}] \
+  $band_y $core_clk $sram_root
+foreach group {west centre east} members [list [lrange $sram_pins 0 3] [lrange $sram_pins 4 4] [lrange $sram_pins 5 8]] {
+  set group_net [odb::dbNet_create $block core_clk_sram_$group]
+  set xs [lmap iterm $members {lindex [centre_of $iterm] 0}]
+  add_buffer core_clk_sram_${group}_buffer $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    $band_y $sram_root $group_net
+  foreach iterm $members {
+    set name [string map {/ _} [[$iterm getInst] getName]]
+    set leaf_net [odb::dbNet_create $block core_clk_sram_$name]
+    lassign [centre_of $iterm] x y
+    add_buffer core_clk_sram_${name}_buffer $buffer $x $y $group_net $leaf_net
+    $iterm connect $leaf_net
   }
-  return 0
-}
-proc tree_leaves {net} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set below [tree_leaves $output]
-    if {[llength $below] > 0} {
-      lappend leaves {*}$below
-    } elseif {[drives_register $output]} {
-      lappend leaves $inst
-    }
-  }
-  return $leaves
-}
-set leaves [lsort -unique [tree_leaves $core_clk]]
-puts "Register-tree leaves: [llength $leaves]"
-foreach iterm $sram_pins {
-  lassign [centre_of $iterm] x y
-  set nearest ""
-  set best 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts "[[$iterm getInst] getName]/clk on [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
 }
 
 # PARTITION TRUNK
@@ -205,6 +182,27 @@ for {set round 0} {$round < 16} {incr round} {
     lassign [centre_of [lindex $port_loads 0]] x y
     add_buffer $name $delay_cell $x [expr {$y + round(2.0 * $dbu)}] $core_clk $net
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# SRAM BALANCE
+for {set round 0} {$round < 24} {incr round} {
+  set register_mean [mean_clock_arrival core_clk SS]
+  set srams [lmap iterm $sram_pins {arrival_ps [[$iterm getInst] getName]/clk}]
+  set offset [expr {[tcl::mathop::+ {*}$srams] / double([llength $srams]) - $register_mean}]
+  puts [format "SRAM round %d: registers %.1f ps, SRAMs %.1f to %.1f ps, offset %.1f ps" $round $register_mean \
+    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] $offset]
+  if {$offset > -15.0} {
+    break
+  }
+  set root [$block findInst core_clk_sram_root_buffer]
+  set input [[$root findITerm A] getNet]
+  set net [odb::dbNet_create $block core_clk_sram_delay_${round}_net]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $net
+  lassign [$root getLocation] x y
+  add_buffer core_clk_sram_delay_$round $delay_cell $x [expr {$y - round(2.0 * $dbu)}] $input $net
   detailed_placement
   estimate_parasitics -placement
 }
