@@ -305,6 +305,17 @@ Full is a fill of ``EB_ENTRIES`` entries as seen by the write side. A write into
 a full buffer is dropped, the rest of the burst is dropped and the partition's
 overflow status is set until the next burst starts.
 
+The write side sees the read pointer late but never early, so an entry that
+arrives while 2 x ``EB_ENTRIES`` words are unread is always dropped. With reads
+stalled, the first entry dropped is the one that holds words 2 x ``EB_ENTRIES``
++ 1 and 2 x ``EB_ENTRIES`` + 2 of the burst, counted from its first sync word.
+An entry reaches the EB at the ninth ``rclk`` edge after the edge that launches
+the last wire state of its second word, and a dropped entry sets the overflow
+status at that edge. The partition's ``sts_overflow`` follows at the third
+``core_clk`` edge after it and the top's ``sts_overflow`` bit at the fourth.
+One more cycle is allowed for the synchroniser, so the two are high within four
+and five ``core_clk`` cycles of the drop.
+
 The read side reads one word per ``core_clk`` cycle in which ``eb_rd_en`` is
 high, and presents at its registered outputs the head word and its tag, the
 fill in words and ``eb_avail``, which is high when a word is present. Because

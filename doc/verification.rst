@@ -50,7 +50,9 @@ Bench runs
      - every register of the interface, status clear, short, long and bad
        writes, scrambling switched on with all sync types
    * - ``backpressure``
-     - random ``lb_ready``, and EB overflow under a slowed ``core_clk``
+     - random ``lb_ready``, and EB overflow under a slowed ``core_clk``, in
+       lockstep and on one trio alone whose EB is never read, each held to the
+       overflow bound of the specification
    * - ``shortburst``
      - a short burst that one trio misses across a ``rst_core_n`` release
    * - ``phases``
@@ -68,8 +70,9 @@ intact, which the ``workload`` run checks.
 Results
 -------
 
-Figures from the bench, coverage and mutant runs of ``signoff`` at commit
-``bb41f2e``.
+Figures from the bench and mutant runs of ``signoff`` on the working tree after
+``4502a64``. The coverage figures are from commit ``bb41f2e`` and were not run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +81,8 @@ Figures from the bench, coverage and mutant runs of ``signoff`` at commit
      - ``dsirx_top``
      - ``dsirx_trio``
    * - bench runs passed
-     - 11 of 11, 7.1 s of simulation
-     - 11 of 11, 5.8 s
+     - 11 of 11, 5.5 s of simulation
+     - 11 of 11, 5.7 s
    * - per-trio throughput
      - 13.716 Gb/s
      - 13.716 Gb/s
@@ -91,7 +94,7 @@ Figures from the bench, coverage and mutant runs of ``signoff`` at commit
      - 127 of 127
    * - mutants caught, all modules
      - 29 of 30
-     - 27 of 30
+     - 28 of 30
    * - mutants caught, control logic
      - 17 of 20
      - 16 of 20
@@ -102,8 +105,8 @@ The lines not covered are the saturation of the status counters, which needs
 Survivors and known weaknesses
 ------------------------------
 
-Each survivor was traced by hand. All but the last change nothing that can be
-seen at the ports under a legal stimulus.
+Each survivor was traced through the RTL. None changes anything that can be seen at the
+ports under a legal stimulus.
 
 - A "from" state that is illegal was already the "to" state of the previous
   symbol, which flagged the error, so forcing the "from" check true changes
@@ -118,11 +121,11 @@ seen at the ports under a legal stimulus.
   settled.
 - The header unit's entry start and header-good bits on end or payload words
   are never read by the top.
-- The fill distance of the write side with one bit stuck delays full detection.
-  The extra writes either land in entries already read or corrupt a burst that
-  the later overflow abort drops. No test at the pins catches it, because the
-  specification gives no bound on how late the overflow status may rise. This
-  is a real weakness of the bench.
+
+The write side's fill distance with one bit stuck, a survivor before, now fails
+the ``backpressure`` run. Depending on where the pointers stand, it misses full
+and the overflow status rises late or not at all, past the bound that the
+specification gives.
 
 Not tested: counter saturation, a status clear in the same cycle as a counted
 event, and the DCS write latency, which counts from a read that is not seen at

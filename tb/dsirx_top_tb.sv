@@ -16,6 +16,8 @@ module dsirx_top_tb;
   localparam int LB_LOW = 2;
   localparam int LB_TAIL = 3;                   // low from four words before the end of a line
   localparam real SLOW_CORE_PERIOD_NS = 1.5;
+  localparam real STALL_CORE_PERIOD_NS = 4.0;
+  localparam int OVERFLOW_WAIT_CYCLES = 200;
 
   string test_name;
   real core_period;
@@ -125,14 +127,18 @@ module dsirx_top_tb;
   // Started from the main process once the periods and phases are drawn, so that no clock depends
   // on a bench variable that a gate-level run may fill at random.
   // The period is taken again at every cycle, so that a test can slow the core clock for a while.
+  // Both phases use the period taken at the rising edge, because a test changes it just after that
+  // edge and a shorter period would leave a negative low phase.
   task automatic run_core_clock();
+    real period;
     real high;
     forever begin
-      high = to_ps_grid(core_period / 2.0);
+      period = to_ps_grid(core_period);
+      high = to_ps_grid(period / 2.0);
       core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
-      #(to_ps_grid(core_period) - high);
+      #(period - high);
     end
   endtask
 
@@ -810,6 +816,87 @@ module dsirx_top_tb;
     $display("INFO %0.3f ns burst %0d started at once, skew %0.2f words", $realtime, burst.id, measured_skew());
   endtask
 
+  // Sends a burst on one trio alone; the others stay idle.
+  task automatic send_alone(Burst burst, int trio);
+    real start;
+    real previous_end;
+    wait_front_end();
+    load_burst(burst);
+    submit(burst);
+    previous_end = last_word_end();
+    start = $realtime + LEAD_NS;
+    if (start < next_start_allowed()) start = next_start_allowed();
+    arm_trio(trio, start, ROUND_NEAREST, 0);
+    wait_started();
+    check_burst_start(burst, previous_end, 4'b0001 << trio);
+    $display("INFO %0.3f ns burst %0d started on trio %0d alone, first word at %0.3f ns", $realtime, burst.id, trio,
+             fe[trio].sync_time);
+  endtask
+
+  // EB OVERFLOW TIMING
+  // Entry j holds words 2j and 2j+1 from the first sync word. It reaches the EB at the ninth rclk
+  // edge after the edge that launches the last wire state of word 2j+1.
+  function automatic real entry_write_time(int trio, int entry);
+    real symbol_time;
+    real start_edge;
+    int last;
+    symbol_time = fe[trio].period / CYCLE_SYMBOLS;
+    start_edge = fe[trio].sync_time - fe[trio].lead_symbols * symbol_time;
+    last = fe[trio].lead_symbols + WORD_SYMBOLS * (fe[trio].first_sync_item + 2 * entry + 2) - 1;
+    return start_edge + (last / CYCLE_SYMBOLS + 9) * fe[trio].period;
+  endfunction
+
+  // The top reads nothing from the early trio before the burst start of every other trio has
+  // reached its EB, and then one word a core cycle at most. The first entry that finds
+  // 2 x EB_ENTRIES words unread by that count is dropped at the latest.
+  function automatic real overflow_latest(int early);
+    real reads_from;
+    reads_from = 0.0;
+    for (int k = 0; k < TRIOS; k++) begin
+      if (k != early && entry_write_time(k, 0) > reads_from) reads_from = entry_write_time(k, 0);
+    end
+    for (int entry = EB_ENTRIES; 2 * entry < fe[early].word_count; entry++) begin
+      real written;
+      int reads;
+      written = entry_write_time(early, entry);
+      reads = (written < reads_from) ? 0 : $rtoi((written - reads_from) / core_period) + 1;
+      if (2 * entry - reads >= 2 * EB_ENTRIES) begin
+        $display("INFO overflow on trio %0d due by entry %0d at %0.3f ns", early, entry, written);
+        return written;
+      end
+    end
+    fail($sformatf("stimulus: no word of the burst on trio %0d is sure to overflow its EB", early));
+    return entry_write_time(early, EB_ENTRIES);
+  endfunction
+
+  // Waits for the trio's sts_overflow bit. It must not rise before the rclk edge at which entry
+  // EB_ENTRIES reaches the EB, and must be high within five core cycles of the edge latest.
+  task automatic wait_overflow(int trio, real latest);
+    real earliest;
+    int cycles;
+    bit late;
+    earliest = entry_write_time(trio, EB_ENTRIES);
+    cycles = 0;
+    late = 0;
+    while (sts_overflow[trio] !== 1'b1 && $realtime < latest + OVERFLOW_WAIT_CYCLES * core_period) begin
+      @(posedge core_clk);
+      cycles++;
+      if (sts_overflow[trio] !== 1'b1 && $realtime > latest + 5.0 * core_period && !late) begin
+        fail($sformatf("sts_overflow[%0d] still low %0.1f core cycles after the last drop allowed at %0.3f ns",
+                       trio, ($realtime - latest) / core_period, latest));
+        late = 1;
+      end
+    end
+    if (sts_overflow[trio] !== 1'b1) begin
+      fail($sformatf("no EB overflow on trio %0d", trio));
+    end else if ($realtime <= earliest) begin
+      fail($sformatf("sts_overflow[%0d] high at %0.3f ns, before entry %0d reached the EB at %0.3f ns", trio,
+                     $realtime, EB_ENTRIES, earliest));
+    end
+    $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, %0.1f core cycles after the last drop allowed",
+             $realtime, sts_overflow, cycles, ($realtime - latest) / core_period);
+  endtask
+
   task automatic wait_rclk(int trio, int count);
     repeat (count) begin
       case (trio)
@@ -1332,7 +1419,6 @@ module dsirx_top_tb;
     Burst burst;
     real skew [TRIOS];
     int modes [TRIOS];
-    int cycles;
     real nominal_period;
     nominal_period = core_period;
 
@@ -1411,7 +1497,8 @@ module dsirx_top_tb;
 
     // The trio that starts first fills its EB under the slow core clock. Its overflow aborts the
     // burst once, and the clock is back at its period as soon as sts_overflow shows the overflow,
-    // before any other trio can fill.
+    // before any other trio can fill. The overflow is due by the first entry that finds
+    // 2 x EB_ENTRIES words unread, counting the most reads the top can have made.
     for (int early = 0; early < TRIOS; early++) begin
       burst = new_burst();
       void'(add_line(burst, FMT_RGB101010, ARRIVE_NEVER, COUNT_YES));
@@ -1427,15 +1514,8 @@ module dsirx_top_tb;
       overflow_expected |= 4'b0001 << early;
       core_period = SLOW_CORE_PERIOD_NS;
       send(burst, skew, modes);
-      cycles = 0;
-      while (sts_overflow[early] !== 1'b1 && cycles < 4000) begin
-        @(posedge core_clk);
-        cycles++;
-      end
+      wait_overflow(early, overflow_latest(early));
       core_period = nominal_period;
-      if (sts_overflow[early] !== 1'b1) fail($sformatf("no EB overflow on trio %0d with the slow core clock", early));
-      $display("INFO %0.3f ns sts_overflow = %b after %0d slow cycles, trio %0d started first, %0.1f words after its first",
-               $realtime, sts_overflow, cycles, early, ($realtime - fe[early].sync_time) / (RCLK_PERIOD_NS / 2.0));
       settle($sformatf("EB overflow on trio %0d", early));
     end
 
@@ -1479,6 +1559,23 @@ module dsirx_top_tb;
     burst.finish();
     send_plain(burst, 10.0);
     settle("overflow cleared");
+
+    // A trio alone under a core clock so slow that the wait timer outlasts the fill: its burst-start
+    // head is never read, so entry EB_ENTRIES, with words 2 x EB_ENTRIES + 1 and + 2, is the first
+    // one dropped.
+    for (int early = 0; early < TRIOS; early++) begin
+      burst = new_burst();
+      void'(add_compressed(burst, 1000, ARRIVE_NEVER, COUNT_NO));
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      burst.finish();
+      overflow_expected |= 4'b0001 << early;
+      core_period = STALL_CORE_PERIOD_NS;
+      send_alone(burst, early);
+      wait_overflow(early, entry_write_time(early, EB_ENTRIES));
+      core_period = nominal_period;
+      settle($sformatf("EB overflow on trio %0d alone", early));
+    end
   endtask
 
   task automatic test_shortburst();
