@@ -70,9 +70,8 @@ intact, which the ``workload`` run checks.
 Results
 -------
 
-Figures from the bench and mutant runs of ``signoff`` on the working tree after
-``4502a64``. The coverage figures are from commit ``bb41f2e`` and were not run
-again.
+Figures from the bench and mutant runs of ``signoff`` at commit ``1d628e5``.
+The coverage figures are from commit ``bb41f2e`` and were not run again.
 
 .. list-table::
    :header-rows: 1

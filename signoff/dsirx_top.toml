@@ -80,3 +80,25 @@ to_ns = 5000
 # Bumps (net, centre x and y in um): VDD 31.9 38.9, VSS 71.9 38.9, VDD 111.9 38.9, VSS 151.9 38.9, VDD 191.9 38.9, VSS 231.9 38.9, VDD 271.9 38.9, VSS 311.9 38.9, VSS 31.9 78.9, VDD 71.9 78.9, VSS 111.9 78.9, VDD 151.9 78.9, VSS 191.9 78.9, VDD 231.9 78.9, VSS 271.9 78.9, VDD 311.9 78.9
 sources.VDD = [["M9", 39.760, 31.860], ["M9", 39.760, 38.860], ["M9", 39.760, 45.860], ["M9", 28.960, 31.860], ["M9", 28.960, 38.860], ["M9", 28.960, 45.860], ["M9", 115.360, 31.860], ["M9", 115.360, 38.860], ["M9", 115.360, 45.860], ["M9", 104.560, 31.860], ["M9", 104.560, 38.860], ["M9", 104.560, 45.860], ["M9", 190.960, 31.860], ["M9", 190.960, 38.860], ["M9", 190.960, 45.860], ["M9", 277.360, 31.860], ["M9", 277.360, 38.860], ["M9", 277.360, 45.860], ["M9", 266.560, 31.860], ["M9", 266.560, 38.860], ["M9", 266.560, 45.860], ["M9", 72.160, 71.860], ["M9", 72.160, 78.860], ["M9", 72.160, 85.860], ["M9", 158.560, 71.860], ["M9", 158.560, 78.860], ["M9", 158.560, 85.860], ["M9", 147.760, 71.860], ["M9", 147.760, 78.860], ["M9", 147.760, 85.860], ["M9", 234.160, 71.860], ["M9", 234.160, 78.860], ["M9", 234.160, 85.860], ["M9", 309.760, 71.860], ["M9", 309.760, 78.860], ["M9", 309.760, 85.860]]
 sources.VSS = [["M9", 79.760, 31.860], ["M9", 79.760, 38.860], ["M9", 79.760, 45.860], ["M9", 68.960, 31.860], ["M9", 68.960, 38.860], ["M9", 68.960, 45.860], ["M9", 155.360, 31.860], ["M9", 155.360, 38.860], ["M9", 155.360, 45.860], ["M9", 144.560, 31.860], ["M9", 144.560, 38.860], ["M9", 144.560, 45.860], ["M9", 230.960, 31.860], ["M9", 230.960, 38.860], ["M9", 230.960, 45.860], ["M9", 317.360, 31.860], ["M9", 317.360, 38.860], ["M9", 317.360, 45.860], ["M9", 306.560, 31.860], ["M9", 306.560, 38.860], ["M9", 306.560, 45.860], ["M9", 36.560, 71.860], ["M9", 36.560, 78.860], ["M9", 36.560, 85.860], ["M9", 25.760, 71.860], ["M9", 25.760, 78.860], ["M9", 25.760, 85.860], ["M9", 112.160, 71.860], ["M9", 112.160, 78.860], ["M9", 112.160, 85.860], ["M9", 198.560, 71.860], ["M9", 198.560, 78.860], ["M9", 198.560, 85.860], ["M9", 187.760, 71.860], ["M9", 187.760, 78.860], ["M9", 187.760, 85.860], ["M9", 274.160, 71.860], ["M9", 274.160, 78.860], ["M9", 274.160, 85.860]]
+
+# CROSSINGS
+# Inside each partition, the resets and the scrambling setting pass through
+# the partition's own synchronisers, which its own sign-off checks. At the top
+# they end on the partition's pins.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.rst_sync_n", "u_reset_sync.stage1"]
+reason = "asynchronous reset port, released through the top's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rclk*_n"]
+to = ["u_trio*.rst_core_n", "u_trio*.rst_rclk_n"]
+reason = "asynchronous reset ports into each partition, which releases them through a two-stage reset synchroniser of each of its domains"
+
+[[crossing]]
+scheme = "static"
+from = ["u_dcs_config.cfg_scramble_en"]
+to = ["u_trio*.cfg_scramble_en"]
+reason = "static DCS setting, changed only between bursts, taken into rclk by a synchroniser inside each partition"

@@ -91,10 +91,10 @@ for {set chain 0} {$chain < 27} {incr chain} {
   set trio [expr {$chain / 6}]
   if {$chain < 24 && $chain % 6 < 5} {
     set outside [at_mean_arrival rclk$trio]
-    set half [expr {$rclk_period / 2}]
+    set half [expr {$rclk_period / 2.0}]
   } else {
     set outside $core_outside
-    set half [expr {$core_period / 2}]
+    set half [expr {$core_period / 2.0}]
   }
   set_input_delay {*}$outside -max $half [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]

@@ -83,6 +83,47 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# WIDE TREE NETS
+# Some of the tree's upper nets reach leaves spread over 150 um, and routed
+# they gave those leaves a 400 ps slew. The driver of each such net is copied
+# to the centre of its farther half of loads, which the copy then drives.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [centre_of $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [centre_of $iterm] 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread < round(100.0 * $dbu)} {
+    continue
+  }
+  lassign [centre_of [$inst findITerm Y]] driver_x driver_y
+  set ranked [lsort -integer -index 0 [lmap iterm $loads x $xs y $ys {
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far]}]
+  set net [odb::dbNet_create $block split_[$output getName]]
+  $net setSigType CLOCK
+  set copy [add_buffer split_[$inst getName] [$inst getMaster] $x $y [[$inst findITerm A] getNet] $net]
+  foreach entry $far {
+    [lindex $entry 1] disconnect
+    [lindex $entry 1] connect $net
+  }
+  puts [format "Tree net %s: loads over %.1f um, %d of %d moved to %s" [$output getName] \
+    [expr {$spread / double($dbu)}] [llength $far] [llength $loads] [$copy getName]]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM TRUNK
 # Hung on the register tree's nearest leaves, the SRAMs arrived up to 130 ps
 # after the registers, at the end of 30 to 60 um of leaf wire. They stand in
@@ -208,6 +249,41 @@ for {set round 0} {$round < 24} {incr round} {
 }
 report_clocks 5_tree
 report_checks -to [get_pins u_trio0/eb_rd_en] -format full_clock_expanded -digits 1 > $build/reports/trunk_5_tree.rpt
+
+# SCAN PORT BUFFERS
+# The chains were stitched after the port buffers went in, so the scan ports
+# that meet a partition's scan pin get a buffer beside their pin.
+set port_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]] == 0} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inner [odb::dbNet_create $block ${name}_port_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    add_buffer ${name}_port_buffer $port_buffer $x $y $net $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    add_buffer ${name}_port_buffer $port_buffer $x $y $net $inner
+  }
+  puts "Scan port [$bterm getName]: buffer ${name}_port_buffer"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # POST-TREE REPAIR
 # The port budgets now follow the tree, so the SDC is read again. Setup and

@@ -38,5 +38,10 @@ empty = [cell.name for cell in result.each_cell()
 orphans = [cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if empty or orphans:
     raise RuntimeError("cells without layout: %s, orphan cells: %s" % (empty[:10], orphans[:10]))
-result.write(out_file)
+# Without timestamps the same database always gives the same file, so that a
+# level's sign-off stays valid when its GDS is merged again.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print("wrote %s with %d cells" % (out_file, result.cells()))

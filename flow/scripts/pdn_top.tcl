@@ -39,7 +39,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 # PARTITION GRID
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells dsirx_trio -halo {1.08 1.08 1.08 1.08}
+# The core straps stop half a placement halo from each partition. With the
+# full halo they stopped short of the first row above it, whose VSS rail then
+# fed its cells over 80 um of M2 (5.7% drop at the east end).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells dsirx_trio -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
