@@ -7,8 +7,37 @@ read_libraries dsirx_top
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design dsirx_top
-read_sdc $::env(SDC)
 set trios {0 1 2 3}
+
+# CLOCKS AND PARASITICS
+# With the trees built, the SDC is read after the parasitics and with the
+# trees marked as built, as in the flow and in sign-off, so that every port
+# budget counts from its clock's mean arrival at the registers.
+set clock_nets {core_clk rclk0 rclk1 rclk2 rclk3}
+foreach trio $trios {
+  lappend clock_nets u_trio$trio/core_clk u_trio$trio/rclk
+}
+set propagated [expr {[llength [clock_trees $clock_nets]] == [llength $clock_nets]}]
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  puts "PARASITICS top $::env(TOP_SPEF)"
+}
+if {$::env(PARTITION_SPEF) ne ""} {
+  foreach trio $trios {
+    read_spef -path u_trio$trio $::env(PARTITION_SPEF)
+  }
+  puts "PARASITICS partition $::env(PARTITION_SPEF)"
+}
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+  puts "CLOCKS propagated"
+} else {
+  puts "CLOCKS ideal"
+}
 
 # PARTITION CROSSINGS
 # The top's SDC sees the partitions as blocks, so the crossing bounds of the
@@ -31,29 +60,6 @@ foreach trio $trios {
 set_max_delay 700 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
 set_false_path -hold -from $storage -to [get_clocks core_clk]
 puts "STORAGE [llength $storage]"
-
-# CLOCKS AND PARASITICS
-set clock_nets {core_clk rclk0 rclk1 rclk2 rclk3}
-foreach trio $trios {
-  lappend clock_nets u_trio$trio/core_clk u_trio$trio/rclk
-}
-set propagated [expr {[llength [clock_trees $clock_nets]] == [llength $clock_nets]}]
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-  puts "CLOCKS propagated"
-} else {
-  puts "CLOCKS ideal"
-}
-if {$::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-  puts "PARASITICS top $::env(TOP_SPEF)"
-}
-if {$::env(PARTITION_SPEF) ne ""} {
-  foreach trio $trios {
-    read_spef -path u_trio$trio $::env(PARTITION_SPEF)
-  }
-  puts "PARASITICS partition $::env(PARTITION_SPEF)"
-}
 
 # SLACK
 set reports $::env(REPORTS)

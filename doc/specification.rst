@@ -513,7 +513,7 @@ rate.
 
 From the last word of a burst on any trio to the first sync word of the next
 burst on any trio, the link must leave at least ``EB_ENTRIES`` words of time
-(56 ns at 48 entries). The wait timer then expires before a trio that missed a
+(61 ns at 52 entries). The wait timer then expires before a trio that missed a
 burst can pair its next burst start with the missed burst of the others.
 
 The front end must keep ``rclk`` running while the receiver is enabled,
@@ -538,22 +538,23 @@ tolerated skew is then 36 words and the deskew error is raised beyond 44 words.
      - registers
    * - ``dsirx_trio`` (52 entries)
      - 20,000
-     - about 11,300
-     - 1,598 um2
-     - about 2,900
+     - 11,146 (11,895 with buffers and ties)
+     - 1,669 um2
+     - 2,871
    * - ``dsirx_top``, own logic
      - 13,000
-     - 8,488
-     - 1,135 um2
+     - 7,399 (8,492 with buffers and ties)
+     - 1,137 um2
      - 1,503
    * - all levels, SRAMs aside
      - 93,000
-     - about 53,700
+     - 51,983
      - \-
      - \-
 
 The planned sizes were estimates. The design holds every function of the plan at
-these sizes, so the sizes above replace them.
+these sizes, so the sizes above replace them. The counts are sign-off's, from
+the synthesised netlists of commit 07c2325.
 
 Floorplan
 ---------
@@ -561,20 +562,20 @@ Floorplan
 The floorplan follows the data flow from the front end at the south edge to the
 timing controller at the north edge.
 
-Partition. The core is 74.304 x 37.260 um (die 76.464 x 39.420 um), from the
-cell area of 1,598 um2 at the starting utilisation of 58% and an aspect of 2:1
-with the long side south. Front-end pins are on the south edge with ``rclk`` at
+Partition. The core is 75.168 x 38.340 um (die 77.328 x 40.500 um, 3,132 um2),
+from the synthesised cell area of 1,669 um2 at the starting utilisation of 58%
+and an aspect of 2:1 with the long side south. Front-end pins are on the south edge with ``rclk`` at
 its centre. ``core_clk``, ``eb_avail`` and ``eb_rd_en`` are at the centre of
 the north edge, with the other core-side, configuration, status and scan pins
 beside them. The read side is fenced into a strip at the north centre, and every
 synchroniser's first stage is fenced with its source so that the Gray bus
 spread stays small. Signals route on M1 to M5.
 
-Top. The core is 336.096 x 112.320 um (die 340.416 x 116.640 um). Its area is
-the macro and cell area (four partitions of 3,014 um2, nine SRAMs of 702 um2 and
-about 1,135 um2 of top cells) at the starting utilisation of 52%. The width is
-set by the partition row: four partitions of 76.464 um and three channels of
-10 um. The partitions stand in a row along the south edge, trio 0 west. The nine
+Top. The core is 339.552 x 113.400 um (die 343.872 x 117.720 um, 40,481 um2).
+Its area is the macro and cell area of 19,982 um2 (four partitions of
+3,132 um2, nine SRAMs of 702 um2 and 1,137 um2 of top cells) at the starting
+utilisation of 52%. The width is set by the partition row: four partitions of
+77.328 um and three channels of 10 um. The partitions stand in a row along the south edge, trio 0 west. The nine
 SRAMs stand in one row against the north core edge, as four facing pairs
 (MY and R0) that share a pin channel of 17.28 um, plus one at the centre. The
 top logic fills the band between them, with each partition's input registers

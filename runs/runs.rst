@@ -63,6 +63,28 @@ estimated from placement. Areas are the core's.
      - 0 at global route
      - 0 (router), deck clean beside stock markers
      - 2,880
+   * - t2
+     - 73330d2
+     - ``dsirx_trio``
+     - routed, GDS, sign-off PASS
+     - +8.4
+     - 0
+     - +245.5
+     - +5.0 (FF, rclk)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 2,882
+   * - t3
+     - 4502a64
+     - ``dsirx_top``
+     - routed, GDS, first whole sign-off
+     - +50.9
+     - 0
+     - +469.1
+     - -6.9 (FF, scan into partitions)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
 
 s1: first synthesis and the elastic-buffer size
 -----------------------------------------------
@@ -178,3 +200,136 @@ placed bit by bit, so every entry's clock gate drives registers across the
 partition's whole width, and its gated registers arrive up to 120 ps after the
 ungated ones. Moving each gate to the centre of its registers gained 10 ps.
 Closing it needs larger gates or the EB placed entry by entry.
+
+t2: partition routed again and signed off
+-----------------------------------------
+
+The partition was rebuilt from its netlist with the flow changes that t1 called
+for (10 ps hold margin and 20% slew margin at global route, buffered scan
+outputs) and one more. Every EB entry's clock gate was the wrapper's ICGx1,
+which drove its branch's first buffer with an 88 ps slew, so the gated
+branches spread over 35 ps at the gate outputs alone::
+
+    u_eb_array/g_entry[32].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)   slew 88.2  delay 54.7  at 167.5
+    clkbuf_0_u_eb_array/g_entry[32].entry_clk/Y                    slew 35.2  delay 35.3  at 202.7
+
+The clock-tree stage now swaps every gate to ICGx3 in the flops' flavour, on
+the same footprint. The ``rclk`` sinks then spread 29 ps after the tree instead
+of 50. Detailed routing converged to no violation in six passes (17 minutes on
+8 threads), and the whole sign-off passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t1
+     - t2
+   * - ``core_clk`` setup WNS at SS
+     - +1.9 ps
+     - +8.4 ps
+   * - hold WNS, worst corner
+     - -1.8 ps (FF)
+     - +5.0 ps (FF)
+   * - slew over the limit
+     - 41 pins
+     - none
+   * - ``rclk`` skew at SS (sign-off)
+     - 121.5 ps
+     - 51.1 ps
+   * - ``rclk`` insertion at SS (own reading)
+     - 179 to 301 ps
+     - 196 to 251 ps, mean 208 ps
+   * - IR drop
+     - passed
+     - 0.46%
+   * - power (workload)
+     - 2.68 mW
+     - 2.69 mW
+   * - cell area
+     - 1,978 um2
+     - 1,985 um2 (69.4%)
+   * - sign-off
+     - FAIL, 22 passed
+     - PASS, 27 passed
+
+The insertion range was read in OpenSTA on the flow's extracted parasitics,
+and the skew and mean insertion are sign-off's.
+
+The worst setup path at SS is a port leg, from the EB read register through
+its port buffer into the 820 ps output budget::
+
+    u_eb_read/u_late/q[27]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)    0.1719
+    output54/Y (BUFx2_ASAP7_75t_L)                           0.2367
+    eb_data[13] (out)                                        0.2377
+    output external delay                                   -0.8200
+    slack (MET)                                              0.0084
+
+The worst hold path at FF runs from the header unit into an EB entry, whose
+gated branch arrives 43 ps after the header's register::
+
+    u_header/entry[7]$_DFF_P_/CLK                             0.1014
+    u_eb_array/g_entry[23].data[7]$_DFF_P_/D                  0.1607
+    u_eb_array/g_entry[23].data[7]$_DFF_P_/CLK                0.1440
+    slack (MET)                                               0.0050
+
+The sign-off ran at commit 1d628e5 on this layout, the bench included. The
+Gray buses met their limits at both corners (write pointer 229.6 ps of delay
+and 73.9 ps of spread at SS, 118.2 and 38.5 ps at FF), SLVT cells are 25.8%
+and the scan shift passed through all six chains. The picture is
+``runs/dsirx_trio_routed.png``.
+
+t3: top routed and signed off once
+----------------------------------
+
+The top was built from its netlist with t2's partition views. Hung on the
+register tree's nearest leaves, the SRAM clock pins first arrived up to 422 ps
+against a register mean near 300 ps, and the hold repair after global route
+needed 1,357 buffers around the SRAM pins and could not legalise them
+(DPL-0036). The SRAMs now have an H of their own from the ``core_clk`` pin,
+balanced to the register mean by delay buffers (247 to 299 ps at the tree);
+the hold repair then took 928 buffers, all placed. Detailed routing converged to
+no violation in 19 minutes on 8 threads.
+
+The whole sign-off then ran (commit 1d628e5 for the checks' own files). It
+passed 23 checks, among them equivalence, LVS, DRC, routing, bench, gate-level
+simulation, coverage, mutants and levels, and failed seven::
+
+    FAIL  electrical   slew/func/SS: 21 pins over; worst clkbuf_leaf_10_core_clk_regs/A 0.3876 ns (at most 0.32)
+                       port_buffers: 7 ports meet logic with no buffer or pad between: scan_in[5], scan_out[18] ...
+    FAIL  slack        hold/func/FF: -0.006909 ns, scan_in[10] to u_trio1/scan_in[4]; 6 of 3881 endpoints miss
+    FAIL  crossings    unlisted/func: 14 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_trio3.rst_core_n ...
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.072625 ns (at most 0.05), u_line_buffer/u_reader/lb_valid
+                       slew/func/TT: 97.991 ps (at most 60), u_line_buffer/u_unpack/word1[59]$_DFF_P_/CLK; 8 of 1503 pins over
+    FAIL  sdc          input_delay/func: scan_in[0] ...: [0, 1.166] ns against the mean clock arrival (max at least 1.1665)
+    FAIL  ir           drop/VDD: 2.8866 % (at most 2.5), at core_clk_sram_u_lb_line0_bank2_u_ram_buffer (122.796, 115.29)
+                       drop/VSS: 5.7106 % (at most 2.5), at scan_out_24_buffer (340.767, 46.98)
+    FAIL  record       no figures of dsirx_top in runs/signoff.csv
+
+Setup met by 50.9 ps at SS. Power in the workload is 79.6 mW, of which the
+SRAMs and partitions take 72.5 mW.
+
+The causes, and what changed for the next run:
+
+- The 400 ps clock slew was on one upper tree net, whose twelve leaves spread
+  over 120 um and were routed on M4 to M7. Its driver was already a BUFx12f, and
+  BUFx24 in its place gave 371 ps, so the wire binds. Each tree net whose loads
+  spread over 100 um now gets a copy of its driver at the centre of its
+  farther half.
+- The scan chains are stitched after the port buffers go in, so the scan ports
+  that meet a partition pin now get a buffer in the clock-tree stage, where the
+  hold repair also sees them.
+- The SDC's scan budgets used integer division (1,166 ps for half of 2,333).
+- The VSS drop sat on one row: the core straps stopped a full placement halo
+  above each partition, so the first row's VSS rail reached them only over 80 um
+  of M2. The straps now stop half a halo away.
+- The VDD drop is at the SRAM row, at the north edge, about 40 um from the
+  nearest assumed VDD bump, where the SRAMs draw most of the top's current.
+  Nothing was changed for it.
+- The reset and scrambling crossings into the partitions are now listed; each
+  partition synchronises them itself.
+
+An ECO stage on the routed database was tried for the slew, hold and port
+buffers before these changes. Its hold repair saw the moved clock loads
+without parasitics and put in 411 buffers, and its detailed route ran with
+over 100,000 violations at 30%, so it was stopped and the fixes were put into
+the clock-tree stage instead.

@@ -79,8 +79,11 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # REGISTER TREE
+# The tree builder's own repair of long clock wires put buffers into single
+# branches, and its latest leaves came 85 ps after the register mean, so the
+# wide nets are split below instead.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
 # WIDE TREE NETS
@@ -139,9 +142,11 @@ set sram_bottom [tcl::mathfunc::min {*}[lmap iterm $sram_pins {[[$iterm getInst]
 set band_y [expr {$sram_bottom - round(3.0 * $dbu)}]
 set sram_xs [lmap iterm $sram_pins {lindex [centre_of $iterm] 0}]
 set sram_root [odb::dbNet_create $block core_clk_sram_root]
+set sram_groups {}
 add_buffer core_clk_sram_root_buffer $buffer [expr {([lindex $sram_xs 0] + [lindex $sram_xs end]) / 2}] \
   $band_y $core_clk $sram_root
 foreach group {west centre east} members [list [lrange $sram_pins 0 3] [lrange $sram_pins 4 4] [lrange $sram_pins 5 8]] {
+  dict set sram_groups $group $members
   set group_net [odb::dbNet_create $block core_clk_sram_$group]
   set xs [lmap iterm $members {lindex [centre_of $iterm] 0}]
   add_buffer core_clk_sram_${group}_buffer $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
@@ -246,6 +251,30 @@ for {set round 0} {$round < 24} {incr round} {
   add_buffer core_clk_sram_delay_$round $delay_cell $x [expr {$y - round(2.0 * $dbu)}] $input $net
   detailed_placement
   estimate_parasitics -placement
+}
+
+# The centre group drives a single SRAM and comes out early, so each group
+# is then brought to the SRAMs' mean by delay buffers ahead of its own buffer.
+dict for {group members} $sram_groups {
+  for {set round 0} {$round < 6} {incr round} {
+    set srams [lmap iterm $sram_pins {arrival_ps [[$iterm getInst] getName]/clk}]
+    set own [lmap iterm $members {arrival_ps [[$iterm getInst] getName]/clk}]
+    set offset [expr {[tcl::mathop::+ {*}$own] / double([llength $own]) -
+                      [tcl::mathop::+ {*}$srams] / double([llength $srams])}]
+    puts [format "SRAM group %s round %d: offset %.1f ps" $group $round $offset]
+    if {$offset > -10.0} {
+      break
+    }
+    set root [$block findInst core_clk_sram_${group}_buffer]
+    set input [[$root findITerm A] getNet]
+    set net [odb::dbNet_create $block core_clk_sram_${group}_delay_${round}_net]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    lassign [$root getLocation] x y
+    add_buffer core_clk_sram_${group}_delay_$round $delay_cell $x [expr {$y - round(2.0 * $dbu)}] $input $net
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 report_clocks 5_tree
 report_checks -to [get_pins u_trio0/eb_rd_en] -format full_clock_expanded -digits 1 > $build/reports/trunk_5_tree.rpt
