@@ -59,7 +59,7 @@ The top's M8 and M9 mesh is fed from bumps above it, and our IR-drop analysis
 assumes this bump map, which the chip's bump plan must match or better:
 
 - 16 um pads on a 40 um grid centred on the core, in two rows at y = 38.9 um
-  and y = 78.9 um from the core origin;
+  and y = 78.9 um in die coordinates;
 - VDD at x = 31.9, 111.9, 191.9 and 271.9 um in the lower row and at 71.9,
   151.9, 231.9 and 311.9 um in the upper row, VSS at the other eight places;
 - each pad feeds the M9 straps of its rail that pass under it.

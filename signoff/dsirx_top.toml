@@ -78,8 +78,8 @@ to_ns = 5000
 # notes state. The points lie on the M9 straps under each 16 um pad. Written
 # by flow/scripts/bump_sources.tcl from the top's power grid.
 # Bumps (net, centre x and y in um): VDD 31.9 38.9, VSS 71.9 38.9, VDD 111.9 38.9, VSS 151.9 38.9, VDD 191.9 38.9, VSS 231.9 38.9, VDD 271.9 38.9, VSS 311.9 38.9, VSS 31.9 78.9, VDD 71.9 78.9, VSS 111.9 78.9, VDD 151.9 78.9, VSS 191.9 78.9, VDD 231.9 78.9, VSS 271.9 78.9, VDD 311.9 78.9
-sources.VDD = [["M9", 39.760, 31.860], ["M9", 39.760, 38.860], ["M9", 39.760, 45.860], ["M9", 28.960, 31.860], ["M9", 28.960, 38.860], ["M9", 28.960, 45.860], ["M9", 115.360, 31.860], ["M9", 115.360, 38.860], ["M9", 115.360, 45.860], ["M9", 104.560, 31.860], ["M9", 104.560, 38.860], ["M9", 104.560, 45.860], ["M9", 190.960, 31.860], ["M9", 190.960, 38.860], ["M9", 190.960, 45.860], ["M9", 277.360, 31.860], ["M9", 277.360, 38.860], ["M9", 277.360, 45.860], ["M9", 266.560, 31.860], ["M9", 266.560, 38.860], ["M9", 266.560, 45.860], ["M9", 72.160, 71.860], ["M9", 72.160, 78.860], ["M9", 72.160, 85.860], ["M9", 158.560, 71.860], ["M9", 158.560, 78.860], ["M9", 158.560, 85.860], ["M9", 147.760, 71.860], ["M9", 147.760, 78.860], ["M9", 147.760, 85.860], ["M9", 234.160, 71.860], ["M9", 234.160, 78.860], ["M9", 234.160, 85.860], ["M9", 309.760, 71.860], ["M9", 309.760, 78.860], ["M9", 309.760, 85.860]]
-sources.VSS = [["M9", 79.760, 31.860], ["M9", 79.760, 38.860], ["M9", 79.760, 45.860], ["M9", 68.960, 31.860], ["M9", 68.960, 38.860], ["M9", 68.960, 45.860], ["M9", 155.360, 31.860], ["M9", 155.360, 38.860], ["M9", 155.360, 45.860], ["M9", 144.560, 31.860], ["M9", 144.560, 38.860], ["M9", 144.560, 45.860], ["M9", 230.960, 31.860], ["M9", 230.960, 38.860], ["M9", 230.960, 45.860], ["M9", 317.360, 31.860], ["M9", 317.360, 38.860], ["M9", 317.360, 45.860], ["M9", 306.560, 31.860], ["M9", 306.560, 38.860], ["M9", 306.560, 45.860], ["M9", 36.560, 71.860], ["M9", 36.560, 78.860], ["M9", 36.560, 85.860], ["M9", 25.760, 71.860], ["M9", 25.760, 78.860], ["M9", 25.760, 85.860], ["M9", 112.160, 71.860], ["M9", 112.160, 78.860], ["M9", 112.160, 85.860], ["M9", 198.560, 71.860], ["M9", 198.560, 78.860], ["M9", 198.560, 85.860], ["M9", 187.760, 71.860], ["M9", 187.760, 78.860], ["M9", 187.760, 85.860], ["M9", 274.160, 71.860], ["M9", 274.160, 78.860], ["M9", 274.160, 85.860]]
+sources.VDD = [["M9", 39.760, 31.860], ["M9", 39.760, 38.860], ["M9", 39.760, 45.860], ["M9", 33.280, 31.860], ["M9", 33.280, 38.860], ["M9", 33.280, 45.860], ["M9", 26.800, 31.860], ["M9", 26.800, 38.860], ["M9", 26.800, 45.860], ["M9", 117.520, 31.860], ["M9", 117.520, 38.860], ["M9", 117.520, 45.860], ["M9", 111.040, 31.860], ["M9", 111.040, 38.860], ["M9", 111.040, 45.860], ["M9", 104.560, 31.860], ["M9", 104.560, 38.860], ["M9", 104.560, 45.860], ["M9", 195.280, 31.860], ["M9", 195.280, 38.860], ["M9", 195.280, 45.860], ["M9", 188.800, 31.860], ["M9", 188.800, 38.860], ["M9", 188.800, 45.860], ["M9", 279.520, 31.860], ["M9", 279.520, 38.860], ["M9", 279.520, 45.860], ["M9", 273.040, 31.860], ["M9", 273.040, 38.860], ["M9", 273.040, 45.860], ["M9", 266.560, 31.860], ["M9", 266.560, 38.860], ["M9", 266.560, 45.860], ["M9", 78.640, 71.860], ["M9", 78.640, 78.860], ["M9", 78.640, 85.860], ["M9", 72.160, 71.860], ["M9", 72.160, 78.860], ["M9", 72.160, 85.860], ["M9", 65.680, 71.860], ["M9", 65.680, 78.860], ["M9", 65.680, 85.860], ["M9", 156.400, 71.860], ["M9", 156.400, 78.860], ["M9", 156.400, 85.860], ["M9", 149.920, 71.860], ["M9", 149.920, 78.860], ["M9", 149.920, 85.860], ["M9", 234.160, 71.860], ["M9", 234.160, 78.860], ["M9", 234.160, 85.860], ["M9", 227.680, 71.860], ["M9", 227.680, 78.860], ["M9", 227.680, 85.860], ["M9", 318.400, 71.860], ["M9", 318.400, 78.860], ["M9", 318.400, 85.860], ["M9", 311.920, 71.860], ["M9", 311.920, 78.860], ["M9", 311.920, 85.860], ["M9", 305.440, 71.860], ["M9", 305.440, 78.860], ["M9", 305.440, 85.860]]
+sources.VSS = [["M9", 75.440, 31.860], ["M9", 75.440, 38.860], ["M9", 75.440, 45.860], ["M9", 68.960, 31.860], ["M9", 68.960, 38.860], ["M9", 68.960, 45.860], ["M9", 159.680, 31.860], ["M9", 159.680, 38.860], ["M9", 159.680, 45.860], ["M9", 153.200, 31.860], ["M9", 153.200, 38.860], ["M9", 153.200, 45.860], ["M9", 146.720, 31.860], ["M9", 146.720, 38.860], ["M9", 146.720, 45.860], ["M9", 237.440, 31.860], ["M9", 237.440, 38.860], ["M9", 237.440, 45.860], ["M9", 230.960, 31.860], ["M9", 230.960, 38.860], ["M9", 230.960, 45.860], ["M9", 224.480, 31.860], ["M9", 224.480, 38.860], ["M9", 224.480, 45.860], ["M9", 315.200, 31.860], ["M9", 315.200, 38.860], ["M9", 315.200, 45.860], ["M9", 308.720, 31.860], ["M9", 308.720, 38.860], ["M9", 308.720, 45.860], ["M9", 36.560, 71.860], ["M9", 36.560, 78.860], ["M9", 36.560, 85.860], ["M9", 30.080, 71.860], ["M9", 30.080, 78.860], ["M9", 30.080, 85.860], ["M9", 114.320, 71.860], ["M9", 114.320, 78.860], ["M9", 114.320, 85.860], ["M9", 107.840, 71.860], ["M9", 107.840, 78.860], ["M9", 107.840, 85.860], ["M9", 198.560, 71.860], ["M9", 198.560, 78.860], ["M9", 198.560, 85.860], ["M9", 192.080, 71.860], ["M9", 192.080, 78.860], ["M9", 192.080, 85.860], ["M9", 185.600, 71.860], ["M9", 185.600, 78.860], ["M9", 185.600, 85.860], ["M9", 276.320, 71.860], ["M9", 276.320, 78.860], ["M9", 276.320, 85.860], ["M9", 269.840, 71.860], ["M9", 269.840, 78.860], ["M9", 269.840, 85.860]]
 
 # CROSSINGS
 # Inside each partition, the resets and the scrambling setting pass through

@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # BUMP MAP
-# 16 um pads on a 40 um grid over the core, in three rows, with VDD and VSS
-# alternating along each row and from row to row.
+# 16 um pads on a 40 um grid over the core, in as many rows as fit, with VDD
+# and VSS alternating along each row and from row to row.
 set pad 16.0
 set pitch 40.0
 set core_x1 [expr {[$core xMin] / double($dbu)}]
