@@ -85,6 +85,17 @@ estimated from placement. Areas are the core's.
      - 0 at global route
      - 0 (router), deck clean beside stock markers
      - 38,505
+   * - t4
+     - 242de4d
+     - ``dsirx_top``
+     - routed, GDS, sign-off
+     - +79.5
+     - 0
+     - +446.4
+     - -9.8 (FF, scan into partitions)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
 
 s1: first synthesis and the elastic-buffer size
 -----------------------------------------------
@@ -333,3 +344,80 @@ buffers before these changes. Its hold repair saw the moved clock loads
 without parasitics and put in 411 buffers, and its detailed route ran with
 over 100,000 violations at 30%, so it was stopped and the fixes were put into
 the clock-tree stage instead.
+
+t4: top with the fixes from t3
+------------------------------
+
+The top was built again with t3's fixes, with the tree builder's own repair of
+long clock wires left out (its buffers sat in single branches and made the
+latest leaves 85 ps later than the register mean), with each SRAM group
+balanced to the SRAMs' mean, and with the M8 and M9 pairs every 6.48 um
+instead of 10.8 um. Detailed routing converged to no violation in 16 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t3
+     - t4
+   * - ``core_clk`` setup WNS at SS
+     - +50.9 ps
+     - +79.5 ps
+   * - hold WNS at FF
+     - -6.9 ps (6 endpoints)
+     - -9.8 ps (3 endpoints)
+   * - slew over the limit
+     - 21 pins (clock tree and scan enable)
+     - none
+   * - clock pin slew at TT (at most 60 ps)
+     - 98.0 ps
+     - 76.9 ps
+   * - ``core_clk`` skew, top registers (sign-off)
+     - 120.7 ps
+     - 77.1 ps
+   * - ``core_clk`` insertion and skew, flat (own check)
+     - 403.8 ps, 154.9 ps
+     - 363.8 ps, 90.3 ps
+   * - IR drop
+     - 5.71%
+     - 2.18%
+   * - sign-off
+     - FAIL, 23 passed
+     - FAIL, 27 passed
+
+Sign-off failed on two checks. The hold misses are the scan inputs into
+partition 1, whose pins ask for 62 ps of hold from the partition's view; the
+repair after global route left them with 7.9 ps, and the extracted wires took
+17.7 ps more::
+
+    scan_in[10] (in)                                  6.1
+    hold4613/Y (BUFx2_ASAP7_75t_R)                   24.2
+    wire4271/Y (BUFx12f_ASAP7_75t_R)                 72.4
+    u_trio1/scan_in[4] (dsirx_trio)                  79.9
+    u_trio1/rclk (dsirx_trio)                        27.9
+    library hold time                                61.8
+    slack (VIOLATED)                                 -9.8
+
+The clock slew misses are ten registers on two leaves, one of which also
+drove one of the tree builder's dummy loads (CKINVDCx11_ASAP7_75t_R)::
+
+    FAIL  clocks  slew/func/TT: 76.886 ps (at most 60), u_line_buffer/u_unpack/word1[59]$_DFF_P_/CLK; 10 of 1503 pins over
+
+The worst setup path at SS is the partition's scan output to its port, in
+shift budgets held in func mode (half the period outside)::
+
+    u_trio0/scan_out[5] (dsirx_trio)                 0.5070
+    wire4041/Y (BUFx16f_ASAP7_75t_R)                 0.6962
+    scan_out[5] (out)                                0.7063
+    data required time                               0.7857
+    slack (MET)                                      0.0795
+
+The flat timing check (both netlists, both SPEFs) read a hold miss of 4.6 ps
+at FF and 2.9 ps at SS from ``scan_in[25]`` into ``u_dcs_config``, which the
+top's own sign-off does not see, because flat the mean ``core_clk`` arrival
+that the port budget counts from includes the partitions' registers. The
+read-enable loop had 274.0 ps of slack at SS and front-end hold 48.5 ps.
+
+For the next run the hold margin at the top's global route goes from 5 to
+10 ps, as in the partition, and the tree is built without dummy loads, which
+at the tree took the tenth worst clock pin slew from 39 to 34 ps.

@@ -81,9 +81,11 @@ detailed_placement
 # REGISTER TREE
 # The tree builder's own repair of long clock wires put buffers into single
 # branches, and its latest leaves came 85 ps after the register mean, so the
-# wide nets are split below instead.
+# wide nets are split below instead. Its dummy loads (CKINVDCx11) balanced
+# leaves at the cost of their slew, up to 82 ps routed at TT against 60 ps,
+# and they are left out.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # WIDE TREE NETS
