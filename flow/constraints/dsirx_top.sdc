@@ -26,6 +26,14 @@ foreach trio {0 1 2 3} {
   set_clock_uncertainty -hold 8 [get_clocks rclk$trio]
 }
 
+# At the top, rclk times only the front-end and scan ports into and out of
+# the partitions. The flow repairs their hold with 20 ps more in hand, because
+# the routed scan inputs came out 18 ps faster than the global route's
+# estimate and missed hold at FF.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 28 [get_clocks rclk*]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
