@@ -71,7 +71,8 @@ Results
 -------
 
 Figures from the bench and mutant runs of ``signoff`` at commit ``1d628e5``.
-The coverage figures are from commit ``bb41f2e`` and were not run again.
+The whole sign-off runs at commits ``07c2325`` (partition) and ``7d82864``
+(top) gave the same coverage and mutant figures.
 
 .. list-table::
    :header-rows: 1

@@ -96,6 +96,28 @@ estimated from placement. Areas are the core's.
      - 0 at global route
      - 0 (router), deck clean beside stock markers
      - 38,505
+   * - t5
+     - e2d5088
+     - ``dsirx_top``
+     - routed, GDS, sign-off
+     - +66.2
+     - 0
+     - +457.0
+     - -5.7 (FF, scan into partitions)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
+   * - t6
+     - 7d82864
+     - ``dsirx_top``
+     - routed, GDS, sign-off
+     - +48.0
+     - 0
+     - +446.4
+     - +2.1 (FF)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
 
 s1: first synthesis and the elastic-buffer size
 -----------------------------------------------
@@ -421,3 +443,39 @@ read-enable loop had 274.0 ps of slack at SS and front-end hold 48.5 ps.
 For the next run the hold margin at the top's global route goes from 5 to
 10 ps, as in the partition, and the tree is built without dummy loads, which
 at the tree took the tenth worst clock pin slew from 39 to 34 ps.
+
+t5 and t6: hold margins at the top
+----------------------------------
+
+Run t5 took the hold margin at the top's global route from 5 to 10 ps and
+built the tree without dummy loads. The clock pin slew fell from 76.9 to
+68.2 ps at TT, still over 60 ps, and the scan inputs into partition 1 still
+missed hold at FF (-5.7 ps, one endpoint), with 12.6 ps in hand at global
+route. One data pin also came out 0.7 ps over its slew limit (an AO22x1
+driving a single OR3 42 um away), and the setup slack was +66.2 ps at SS.
+
+At the top, rclk times only the partitions' front-end and scan ports, so in
+run t6 the flow's SDC gave rclk 20 ps more hold uncertainty than sign-off's,
+and the repair kept that much more on those paths. Sign-off then met hold.
+The clock pin slew rose again to 85.6 ps at TT, on the same registers: one
+leaf drives twelve registers beside it and eight more 25 um away::
+
+    clknet_leaf_21_core_clk_regs  clkbuf_leaf_21_core_clk_regs  at 156.3 97.2  DRIVER
+      u_line_buffer/u_reader/read_stage1[4]$_SDFF_PN0_          at 164.6 97.2
+      u_line_buffer/sram_write_data[155]$_DFF_P_                at 131.5 97.7
+      u_line_buffer/u_unpack/word1[59]$_DFF_P_                  at 129.4 97.7
+
+Sign-off of t6 failed on the clock slew, on one ``lb_valid`` port register
+3.3 ps over its 50 ps of port skew, and on the same data pin as in t5, now
+3.9 ps over::
+
+    FAIL  electrical  slew/func/SS: 1 pins over; worst u_line_buffer/u_reader/_1413_/B 0.3239 ns (at most 0.32)
+    FAIL  clocks      port_skew/func/SS/core_clk: 0.053278 ns (at most 0.05), u_line_buffer/u_reader/lb_valid$_SDFFE_PN0P_/CLK
+                      slew/func/TT: 85.561 ps (at most 60), u_line_buffer/u_unpack/word1[59]$_DFF_P_/CLK; 13 of 1503 pins over
+
+IR drop was 2.11%, power 79.2 mW, and DRC, LVS, equivalence, crossings and the
+SDC checks passed. Run t6 was built and signed off in a second work tree with
+its own build folder, while t5 was signed off in the first.
+
+For the next run, the clock-tree stage also splits leaves whose registers
+spread over 30 um, as it splits upper tree nets over 100 um.
