@@ -90,11 +90,8 @@ set_propagated_clock [all_clocks]
 
 # WIDE TREE NETS
 # Some of the tree's upper nets reach leaves spread over 150 um, and routed
-# they gave those leaves a 400 ps slew. Some leaves reach registers 25 um
-# away, which routed came to 68 ps of clock slew at TT against 60 ps. The
-# driver of each such net is copied to the centre of its farther half of
-# loads, which the copy then drives. A leaf is split from 30 um of spread,
-# an upper net from 100 um.
+# they gave those leaves a 400 ps slew. The driver of each such net is copied
+# to the centre of its farther half of loads, which the copy then drives.
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -108,8 +105,7 @@ foreach inst [$block getInsts] {
   set ys [lmap iterm $loads {lindex [centre_of $iterm] 1}]
   set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set leaf [[[[lindex $loads 0] getInst] getMaster] isSequential]
-  if {$spread < round(($leaf ? 30.0 : 100.0) * $dbu)} {
+  if {$spread < round(100.0 * $dbu)} {
     continue
   }
   lassign [centre_of [$inst findITerm Y]] driver_x driver_y

@@ -12,11 +12,10 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 
 # LAYERS
-# Wells, implants, vias and the cells' own M1 hide the routing, so only the
-# routing metals and the cell boundaries (layer 100) are shown, each in a
-# solid colour of its own.
-colours = {20: 0x4f7fd0, 30: 0x4caf50, 40: 0xff9800, 50: 0xe53935, 60: 0x8e24aa, 70: 0x00acc1, 80: 0xb0bec5,
-           90: 0x90a4ae, 100: 0x9e9e9e}
+# Wells, implants, vias, the cells' own M1 and the M8 and M9 power mesh hide
+# the routing, so only the routing metals M2 to M7 are shown, each in a solid
+# colour of its own.
+colours = {20: 0x4f7fd0, 30: 0x4caf50, 40: 0xff9800, 50: 0xe53935, 60: 0x8e24aa, 70: 0x00acc1}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
@@ -25,7 +24,7 @@ while not iterator.at_end():
     if colour is not None:
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 1 if properties.source_layer in (80, 90, 100) else 0
+        properties.dither_pattern = 0
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
