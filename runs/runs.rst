@@ -113,10 +113,21 @@ estimated from placement. Areas are the core's.
      - routed, GDS, sign-off
      - +48.0
      - 0
-     - +446.4
+     - +459.4
      - +2.1 (FF)
      - 0 at global route
      - 0 (router), deck clean beside stock markers
+     - 38,505
+   * - t7
+     - 0118d3c
+     - ``dsirx_top``
+     - routed, GDS, sign-off (stopped after timing)
+     - +62.9 (flow's report)
+     - 0
+     - +453.4 (flow's report)
+     - -12.5 (FF, 24 endpoints)
+     - 0 at global route
+     - 0 (router)
      - 38,505
 
 s1: first synthesis and the elastic-buffer size
@@ -474,8 +485,45 @@ Sign-off of t6 failed on the clock slew, on one ``lb_valid`` port register
                       slew/func/TT: 85.561 ps (at most 60), u_line_buffer/u_unpack/word1[59]$_DFF_P_/CLK; 13 of 1503 pins over
 
 IR drop was 2.11%, power 79.2 mW, and DRC, LVS, equivalence, crossings and the
-SDC checks passed. Run t6 was built and signed off in a second work tree with
+SDC checks passed. The project's own checks on t6 passed the four-state run,
+the scan shift through all 27 chains, the Gray buses, the SLVT share (21.1%
+over all levels) and utilisation. The flat ``core_clk`` insertion was 275.8 to
+388.6 ps, a skew of 112.8 ps against 100 ps (90.3 ps in t4), and flat timing
+met setup (+36.5 ps at SS) and the read-enable loop (945.8 ps of arrival,
++263.9 ps), but read -0.3 ps and -2.7 ps of hold at SS and FF on one scan
+input into ``u_dcs_config``, which the top's own sign-off meets. The worst
+setup path at SS and the worst hold path at FF::
+
+    input external delay (from the core_clk mean)     0.8142
+    scan_in[23] (in)                                  0.8280
+    wire4224/Y (BUFx12f_ASAP7_75t_R)                  1.0039
+    u_trio3/scan_in[5] (dsirx_trio)                   1.0510
+    u_trio3/core_clk (dsirx_trio)                     1.1724
+    library setup time                               -0.0434
+    slack (MET)                                       0.0480
+
+    scan_in[25] (in), input external delay 0          0.1747
+    u_dcs_config/parameters[3]$_DFF_P_/SI             0.1979
+    u_dcs_config/parameters[3]$_DFF_P_/CLK            0.1837
+    library hold time                                 0.0040
+    slack (MET)                                       0.0021 Run t6 was built and signed off in a second work tree with
 its own build folder, while t5 was signed off in the first.
 
 For the next run, the clock-tree stage also splits leaves whose registers
 spread over 30 um, as it splits upper tree nets over 100 um.
+
+t7: leaves split
+----------------
+
+Run t7 split the ten leaves whose registers spread over 30 um, each at the
+centre of its farther half. The moved registers' clocks came earlier, and
+after routing 24 register-to-register paths missed hold at FF, while two
+upper tree nets went just over their slew limit::
+
+    FAIL  electrical  slew/func/FF: 3 pins over; worst clkbuf_leaf_8_core_clk_regs/A 0.3214 ns (at most 0.32)
+    FAIL  slack       hold/func/FF: -0.012491 ns, u_line_buffer/u_reader/read_stage1[8]$_SDFF_PN0_/QN to
+                      u_line_buffer/u_reader/read_stage2[8]$_SDFF_PN0_/D; 24 of 3881 endpoints miss
+
+The sign-off run was stopped once these were in, and the leaf splitting was
+taken back, so the flow builds the tree as in t6. t6 is the top's best layout
+and the one that the documents report.

@@ -9,13 +9,15 @@ buffers, merges them into one 64-bit stream, checks the payload CRC, unpacks
 RGB888, RGB101010 and compressed lines into a line buffer of nine 256x64 SRAMs,
 and takes its configuration from DCS long writes in the stream.
 
-![Top level, placed](runs/dsirx_top_place.png)
+![Top level, routed](runs/dsirx_top_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `8b23586` and passes
-its testbench at both levels with full coverage of the partition and 99.8% of
-the top's lines. The partition is routed to GDS and has run the whole sign-off
-once (run t1): 22 checks passed, and hold by 1.8 ps, slew and scan-port buffers
-failed. The top is placed with the partition's abstract but not yet routed.
+**Status: not signed off.** The RTL is frozen at commit `8b23586`. Both levels
+are routed to GDS and have run the whole sign-off. The partition passes it
+(SIGNOFF PASS, run t2). The top's latest sign-off (run t6) passes 27 checks,
+among them equivalence, LVS, DRC, crossings, IR drop and setup and hold at every corner, and fails two by a few picoseconds:
+electrical (one data pin's slew 3.9 ps over its limit) and clocks (one port
+register's skew 3.3 ps over, and the clock slew of 13 registers at TT,
+85.6 ps against 60 ps).
 Every open item is listed in `signoff/pending`.
 
 ## Targets and results
@@ -23,25 +25,30 @@ Every open item is listed in `signoff/pending`.
 | target | specification | measured | run |
 |---|---|---|---|
 | per-trio throughput | 13.7 Gb/s | 13.716 Gb/s | bench `workload` |
-| partition setup, `core_clk`, SS | met | +1.9 ps routed | t1 |
-| partition setup, `rclk`, SS | met | +220.1 ps routed | t1 |
-| partition hold, SS and FF | met | -0.6 ps SS, -1.8 ps FF (5 endpoints) | t1 |
-| top setup, `core_clk`, placed | within 50 ps | +82.4 ps | p2 |
-| read-enable loop, flat, placed | 1,000 ps | 589.8 ps arrival, +347.7 ps | l1 |
-| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 301 ps, 121.5 ps (missed) | t1 |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | partition 77 to 100 ps; top not routed | t1 |
-| Gray bus spread, SS and FF | 150 ps | 108.5 ps (SS) | t1 |
-| Gray bus launch to first stage | 700 ps | 263.2 ps (SS) | t1 |
-| SLVT share | at most 35% | 27.3% partition, 0.2% top (placed) | p1, p2 |
-| static IR drop, partition | 0.5% | passed in sign-off | t1 |
-| static IR drop, top | 2.5% | not run yet | |
-| partition DRC and LVS | clean | passed | t1 |
-| partition starting utilisation | 58% | 57.7% | p1 |
-| top starting utilisation | 52% | 51.9% | p2 |
-| partition cells | 20,000 planned | 11,146 routed | t1 |
+| partition setup and hold, SS and FF | met | +8.4 ps setup (SS), +5.0 ps hold (FF) | t2 |
+| top setup and hold, SS and FF | met | +48.0 ps setup (SS), +2.1 ps hold (FF) | t6 |
+| read-enable loop, flat, extracted | 1,000 ps | 945.8 ps arrival, +263.9 ps (SS) | t6 |
+| front-end hold at SS, flat | met | +48.5 ps | t6 |
+| flat timing, both levels, SS and FF | met | setup +36.5 ps (SS); hold -0.3 ps (SS) and -2.7 ps (FF) on one scan input (missed) | t6 |
+| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 250.9 ps, 55.1 ps | t2 |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 388.6 ps, 112.8 ps (skew missed; 90.3 ps in t4) | t6 |
+| Gray bus spread, SS and FF | 150 ps | 73.9 ps (SS), 38.5 ps (FF) | t2 |
+| Gray bus launch to first stage | 700 ps | 229.6 ps (SS), 118.2 ps (FF) | t2 |
+| SLVT share | at most 35% | 25.8% partition, 0.02% top, 21.1% all levels | t2, t6 |
+| static IR drop, partition | 0.5% | 0.46% | t2 |
+| static IR drop, top | 2.5% | 2.11% | t6 |
+| partition DRC and LVS | clean | passed | t2 |
+| top DRC and LVS | clean | passed | t6 |
+| partition starting utilisation | 58% | 58.4% | t2 |
+| clock pin slew, top, TT | 60 ps | 85.6 ps (missed; best 68.2 ps in t5) | t6 |
+| port register skew, top | 50 ps | 53.3 ps (missed) | t6 |
+| data pin slew, top | 320 ps | 323.9 ps on one pin (missed) | t6 |
+| top starting utilisation | 52% | 52.2% | t6 |
+| cells, all levels | 93,000 planned | 51,983 | t2, t6 |
 
 Runs are described in `runs/runs.rst`, and each figure comes from the commit
-that the run table names. The verification figures are in `doc/verification.rst`.
+that the run table names. Figures that involve the SRAMs rest on their
+typical-only timing view and are estimates. The verification figures are in `doc/verification.rst`.
 
 Where a target has no sign-off check, the project's own scripts in `checks/`
 measure it: flat clock insertion and skew, Gray bus spread and delay, flat timing
@@ -75,5 +82,8 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make synth      synthesis of both levels
     make physical   floorplan to detailed placement of both levels
     make model      reference model self-test and Murphi models
+    make signoff    every level to GDS, sign-off at both levels and the own checks
+    make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 
-The test command is `make test`.
+The test command is `make test`. `make signoff` takes about an hour and a
+half on 8 threads and runs outside CI.
