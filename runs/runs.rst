@@ -506,8 +506,10 @@ setup path at SS and the worst hold path at FF::
     u_dcs_config/parameters[3]$_DFF_P_/SI             0.1979
     u_dcs_config/parameters[3]$_DFF_P_/CLK            0.1837
     library hold time                                 0.0040
-    slack (MET)                                       0.0021 Run t6 was built and signed off in a second work tree with
-its own build folder, while t5 was signed off in the first.
+    slack (MET)                                       0.0021
+
+Run t6 was built and signed off in a second work tree with its own build
+folder, while t5 was signed off in the first.
 
 For the next run, the clock-tree stage also splits leaves whose registers
 spread over 30 um, as it splits upper tree nets over 100 um.
