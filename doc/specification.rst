@@ -626,7 +626,10 @@ BUFx16f. The builder's cluster diameter is not the span of the registers, and
 in the densest rows of the line buffer it let a leaf reach registers 27 um
 from its buffer (73.5 ps at TT in run t8), so every leaf whose registers span
 more than 20 um (the sum of the x and y spans) is split into groups within
-it, each with its own copy of the leaf buffer.
+it, each with its own copy of the leaf buffer. The clock gates' own leaves
+are split the same way: the builder hangs the gates on a tree of their own,
+and in run t9 one leaf of it reached four gates over 133 um, so that the line
+buffer's output gate saw 154.8 ps at its clock pin at TT.
 
 The ungated registers on the ``lb_*``, ``cfg_*`` and ``sts_*`` ports are taken
 off that tree. They get leaves of their own beside their pins, on branches
@@ -640,9 +643,24 @@ tree is balanced again on the global routes, where the arrivals track the
 routed ones to about 7 ps. Every unit of the tree (a register leaf, an SRAM's
 buffer, or the trunk buffer of a pair of partitions, counted with the
 partition's own insertion delay) that arrives more than 40 ps before the
-latest unit at SS gets delay buffers ahead of its driver. The flat skew then
-stays within the 100 ps budget with room for the difference between the
-corners.
+latest unit at SS needs delay steps of about 17 ps, and at FF, where a step
+takes about 10 ps, more than 24 ps before the latest unit there. A unit
+behind a long tree wire is wire-bound and comes relatively later at FF, where
+the cells are 40% faster and the wires are not, so each unit takes the mean
+of the steps that the two corners ask for. Each step stands as high
+in the tree as its units allow: a branch whose units all need at least k
+steps gets k delay buffers ahead of its own buffer, and its units k fewer.
+With a chain ahead of every unit instead, run t9 took 1,092 delay buffers,
+and the chains ahead of the SRAMs' buffers, in the pin channels by the north
+edge, drew the worst supply drop of the die. The flat skew stays within the
+100 ps budget with room for the difference between the corners.
+
+The balance is a stage of its own, ahead of the global route with repair.
+The port budgets count from the register nearest the mean arrival, which the
+balance moves, and OpenSTA can't replace an input delay that has a reference
+pin once it is set, so the repair stage reads the SDC afresh on the balanced
+tree, as sign-off does. Read before the balance, the budgets of run t9 left a
+scan input 1.0 ps short of hold at FF.
 
 Power grid
 ----------

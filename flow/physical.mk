@@ -29,8 +29,8 @@ cts_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
 grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=20
 final_dsirx_trio = CORNERS='SS FF'
 cts_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LEAF_DIAMETER=20 LEAF_FANOUT=10
-grt_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=15 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=50 \
-  CLOCK_WINDOW=40 CLOCK_DELAY_STEP=17
+balance_dsirx_top = CORNERS='SS FF' LAYER_ADJUSTMENT=0.25 CLOCK_WINDOW=40 CLOCK_DELAY_STEP=17 CLOCK_DELAY_STEP_FF=10
+grt_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=15 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=50
 final_dsirx_top = CORNERS='SS FF'
 
 # INPUTS
@@ -148,14 +148,22 @@ cells_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 macro_lef_dsirx_top = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TRIO_VIEWS)/dsirx_trio.lef
 macro_gds_dsirx_top = build/dsirx_trio/6_final.gds
 
+# The partition's global route starts from its tree. The top's starts from
+# its tree balanced on a first global route, in a stage of its own, so that
+# the global route stage reads the SDC's port budgets on the balanced tree.
+grt_input_dsirx_trio = build/dsirx_trio/5_cts.odb
+grt_input_dsirx_top = build/dsirx_top/5_balance.odb
+$(eval $(call stage,dsirx_top,5_balance,clock_balance.tcl,\
+  build/dsirx_top/5_cts.odb $(call sdc,dsirx_top) flow/scripts/clock_balance.tcl $(call top_inputs,dsirx_top),\
+  build/dsirx_top/5_balance.odb,$(layers_dsirx_top) $(balance_dsirx_top)))
+
 define routed_level
 $(call stage,$(1),5_cts,cts_$(subst dsirx_,,$(1)).tcl,\
   build/$(1)/4_place.odb $(call sdc,$(1)) flow/scripts/cts_$(subst dsirx_,,$(1)).tcl \
   flow/scripts/check_supplies.tcl $(call top_inputs,$(1)),\
   build/$(1)/5_cts.odb,$(layers_$(1)) $(cts_$(1)))
 $(call stage,$(1),5_grt,global_route.tcl,\
-  build/$(1)/5_cts.odb $(call sdc,$(1)) flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl \
-  $(call top_inputs,$(1)),\
+  $(grt_input_$(1)) $(call sdc,$(1)) flow/scripts/global_route.tcl $(call top_inputs,$(1)),\
   build/$(1)/5_grt.odb,$(layers_$(1)) $(grt_$(1)))
 $(call stage,$(1),6_route,detail_route.tcl,\
   build/$(1)/5_grt.odb flow/scripts/detail_route.tcl $(call top_inputs,$(1)),\

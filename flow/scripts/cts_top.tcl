@@ -159,7 +159,10 @@ set_propagated_clock [all_clocks]
 # buffer, and their clock pins came out at 73.5 ps at TT. Such a leaf keeps
 # its first group of registers, and each further group gets a copy of its
 # buffer at the group's centre, fed from the same net. The balance on the
-# global routes then aligns the new leaves.
+# global routes then aligns the new leaves. The clock gates' own leaves are
+# split the same way: in run t9 the tree builder hung four gates 133 um apart
+# on one leaf, and the line buffer's output gate saw 154.8 ps at its clock
+# pin at TT.
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -167,8 +170,7 @@ foreach inst [$block getInsts] {
   set output [[$inst findITerm Y] getNet]
   set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
   set flops [lmap iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    expr {[$master isSequential] && ![string match ICG* [$master getName]] ? $iterm : [continue]}
+    expr {[[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]}
   }]
   if {[llength $loads] < 2 || [llength $flops] != [llength $loads] ||
       [spread_of $loads] <= round($::env(LEAF_DIAMETER) * $dbu)} {
@@ -188,7 +190,7 @@ foreach inst [$block getInsts] {
     }
     incr index
   }
-  puts "Leaf [$output getName]: [llength $loads] registers over [format %.1f [expr {[spread_of $loads] / double($dbu)}]] um in [llength $groups] leaves"
+  puts "Leaf [$output getName]: [llength $loads] registers or clock gates over [format %.1f [expr {[spread_of $loads] / double($dbu)}]] um in [llength $groups] leaves"
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,23 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
-open_built_stage $build/5_cts.odb -placement
+# The top starts from its tree balanced on a first global route (clock
+# balance stage), the partition from its tree.
+open_built_stage $build/[expr {$level eq "dsirx_top" ? "5_balance" : "5_cts"}].odb -placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
 
-# GLOBAL ROUTE
-# Signals on M2 up to the level's top layer, the clock trees on M4 and up.
-# A quarter of every layer is held back for the detailed router's vias and
-# pin access.
-set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
-pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
+route_globally $build/reports/congestion.rpt
 report_stage 5_grt_pre_repair
-
-if {$level eq "dsirx_top"} {
-  source [file dirname [info script]]/clock_balance.tcl
-}
 
 # REPAIR ON ROUTED WIRES
 # Repairs move cells, so each is followed by an incremental route. Slew and

@@ -67,6 +67,19 @@ proc set_clock_wires {} {
   set_wire_rc -clock -layer M5
 }
 
+# GLOBAL ROUTE
+# Signals on M2 up to the level's top layer, the clock trees on M4 and up.
+# A quarter of every layer is held back for the detailed router's vias and
+# pin access.
+proc route_globally {congestion_report} {
+  set top_layer $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
+  pin_access
+  global_route -congestion_report_file $congestion_report -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
