@@ -629,7 +629,13 @@ more than 20 um (the sum of the x and y spans) is split into groups within
 it, each with its own copy of the leaf buffer. The clock gates' own leaves
 are split the same way: the builder hangs the gates on a tree of their own,
 and in run t9 one leaf of it reached four gates over 133 um, so that the line
-buffer's output gate saw 154.8 ps at its clock pin at TT.
+buffer's output gate saw 154.8 ps at its clock pin at TT. The builder's
+H-tree can also leave a net that reaches its buffers far apart (one drove
+twelve leaves over 197 um). Each group of a tree net's loads that stands more
+than 80 um from its buffer is driven through repeaters at most 80 um apart,
+so that no branch carries its delay in a long wire: the fast corner shortens
+cell delay by about 40% but leaves the wires as they are, and such branches
+stood 52 ps after the mean at FF against 25 ps at SS.
 
 The ungated registers on the ``lb_*``, ``cfg_*`` and ``sts_*`` ports are taken
 off that tree. They get leaves of their own beside their pins, on branches

@@ -797,3 +797,116 @@ still reads the port budgets of the tree before it. For the next run the SDC
 should be read again once the balance is done, and the window widened from
 40 to about 60 ps, which the flat skew limit allows, so that far fewer delay
 buffers are needed.
+
+b1 to b4: the balance as a stage of its own, on both corners
+-------------------------------------------------------------
+
+Experiments b1 to b4 started from t9's build folder and built the top again
+from its clock tree (b1 from t9's tree), each in a clone of its own, and ran
+the top's sign-off command and the own ``clocks`` and ``flattiming`` checks on
+the result. They are experiments, not sign-off runs: their build folders were
+not empty, and b2 to b4 ran with 6 or 8 threads beside one another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the one before
+     - balance / hold buffers
+     - hold at FF (ps), global route / routed
+     - setup at SS (ps), routed
+     - IR drop
+     - flat skew SS / FF (ps)
+     - worst port register offset (ps)
+   * - t9
+     - (as routed)
+     - 1,092 / 710
+     - +10.2 / -1.0
+     - +44.5
+     - 2.59%
+     - 44 / 55
+     - 27.6
+   * - b1
+     - balance as a stage of its own, ahead of the global route with repair,
+       which reads the SDC afresh; delay steps hoisted to the highest branch
+       whose units all need them
+     - 273 / 777
+     - +1.1 / +1.2
+     - +23.0
+     - 2.23%
+     - 106.6 / 97.4
+     - 46.1 (SS)
+   * - b2
+     - clock gates' own leaves split like register leaves (new tree)
+     - 204 / 387
+     - +6.7 / +1.2
+     - +50.6
+     - 2.20%
+     - 65.8 / 83.8
+     - 51.4 (FF), over 50
+   * - b3
+     - b2 with a hold margin of 25 ps at global route
+     - 204 / 1,601
+     - +13.2 / stopped
+     - \-
+     - \-
+     - \-
+     - \-
+   * - b4
+     - b2 with the units counted at SS and FF, each taking the mean of the
+       steps the two corners ask for
+     - 352 / 431
+     - +14.1 / +0.0, and -6.1 at SS
+     - +47.9
+     - 2.21%
+     - 85.4 / see below
+     - 41.2 (SS)
+   * - b5
+     - b4 with repeaters at most 80 um apart on long tree nets
+     - 287 / 406
+     - +14.8 / see below
+     - see below
+     - see below
+     - see below
+     - see below
+
+In b1 the hoisting turned t9's 1,072 delay steps of the first round into 219
+buffers, and the worst drop fell from 2.59% to 2.23%. The units' spread at
+global route stayed at about 55 ps, but t9's latest unit, a leaf on a tree
+buffer whose net spans 185 um, came out about 90 ps earlier once its nets were
+routed again in the second round, so the later rounds delayed it back and the
+routed flat skew
+at SS reached 106.6 ps, over the own check's 100 ps. Hold at FF was +1.2 ps,
+between two ``u_dcs_config`` registers, in the flow and in sign-off alike.
+
+The clock gates' tree in t9 had one leaf that reached four gates 133 um apart.
+Split in b2, it took the latest unit of the first round from 476.8 to
+425.8 ps at SS, the insertion by about 100 ps (routed, 279 to 392 ps), and the
+hold buffers from 777 to 387. Setup at SS rose to +50.6 ps. b2 failed one
+sign-off item: ``u_merge/in_data[63]`` stood 51.4 ps after the mean at FF
+(limit 50), while at SS it stood within 32 ps. Timed routed, the units behind
+``clkbuf_3_1_0_core_clk_regs``, a tree buffer whose net reaches twelve leaves
+over 197 um, came 25 ps after the mean at SS and 52 ps after it at FF: their
+delay is in the wire, which the fast corner doesn't shorten, while the delay
+steps of the other units shrink to 0.6 of their SS delay. The input of the
+last leaf on that net sees 287 ps of slew at SS (limit 320 for a data pin).
+
+b3 raised the hold margin at global route from 15 to 25 ps, to leave more in
+hand than the 5 to 14 ps that the hold slack lost from global route to the
+routed layout. It took 1,601 hold buffers against 387 and still ended global
+route at +13.2 ps, as the legalisation moved buffers in the SRAM pin channels;
+it was stopped in detailed routing.
+
+b4 counts every unit at SS and at FF, with a delay step of 17 ps at SS and
+10 ps at FF and the window scaled alike (40 and 24 ps). At global route the
+units then spread over 61 ps at SS and 36 ps at FF; b2's, balanced at SS
+alone, spread over 52 ps at SS there and, routed, over 75 ps at FF. The port
+registers came within 22.9 ps of the mean at FF (51.4 in b2), but b4 missed
+hold at SS by 6.1 ps, from ``u_dcs_config/parameters[28]`` to the port
+register ``cfg_scramble_en``, which had 16 ps or more at global route.
+Routed, the launch register's gated branch arrived at 329 ps, about 30 ps
+earlier than the global route had timed it, while the port leaf of the
+capture register arrived at 427 ps. That branch hangs on the clock gates'
+tree, whose net ``clknet_1_0__f_core_clk`` reaches its four loads over
+186 um. A commit at b4's settings (``257672a``) had started a clean run, which
+was stopped in the top's clock tree once b4 had missed.

@@ -37,15 +37,20 @@ proc centroid_of {iterms} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 # Clock pins in x order, in leaves of at most LEAF_FANOUT within LEAF_DIAMETER
-# (the sum of their x and y spans).
-proc group_by_x {iterms} {
+# (the sum of their x and y spans), or in groups within another diameter.
+proc group_by_x {iterms {diameter_um ""} {fanout ""}} {
   global dbu
-  set diameter [expr {round($::env(LEAF_DIAMETER) * $dbu)}]
+  if {$diameter_um eq ""} {
+    set diameter_um $::env(LEAF_DIAMETER)
+    set fanout $::env(LEAF_FANOUT)
+  }
+  set diameter [expr {round($diameter_um * $dbu)}]
   set groups {}
   set group {}
   foreach entry [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [centre_of $iterm] 0] $iterm}]] {
     set candidate [concat $group [list [lindex $entry 1]]]
-    if {[llength $group] > 0 && ([spread_of $candidate] > $diameter || [llength $candidate] > $::env(LEAF_FANOUT))} {
+    if {[llength $group] > 0 && ([spread_of $candidate] > $diameter ||
+        ($fanout ne "" && [llength $candidate] > $fanout))} {
       lappend groups $group
       set group [list [lindex $entry 1]]
     } else {
@@ -191,6 +196,58 @@ foreach inst [$block getInsts] {
     incr index
   }
   puts "Leaf [$output getName]: [llength $loads] registers or clock gates over [format %.1f [expr {[spread_of $loads] / double($dbu)}]] um in [llength $groups] leaves"
+}
+
+# LONG TREE NETS
+# The builder's H-tree can leave a net that reaches its buffers far apart: in
+# experiment b2 one drove twelve leaves over 197 um, whose delay was then in
+# the wire. Such units come relatively later at FF, where the cells are 40%
+# faster and the wires are not, and the last leaf's input saw 287 ps of slew.
+# The loads of a tree net are grouped within TREE_REACH, and each group
+# farther than that from the buffer is driven through repeaters at most
+# TREE_REACH apart, the last at the group's centre.
+set reach [expr {round($::env(TREE_REACH) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  set buffers [lmap iterm $loads {
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] < 2 || [llength $buffers] != [llength $loads] || [spread_of $loads] <= $reach} {
+    continue
+  }
+  set box [[$inst findITerm Y] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index 0
+  set repeaters 0
+  foreach group [group_by_x $loads $::env(TREE_REACH)] {
+    lassign [centroid_of $group] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set stages [expr {int(ceil($distance / double($reach)))}]
+    set feed $output
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      # Written into the SPEF, so every separator becomes an underscore.
+      set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_reach_${index}_$stage
+      set net [odb::dbNet_create $block ${name}_net]
+      add_buffer $name [$inst getMaster] [expr {$x0 + ($x - $x0) * $stage / $stages}] \
+        [expr {$y0 + ($y - $y0) * $stage / $stages}] $feed $net
+      set feed $net
+      incr repeaters
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr index
+  }
+  puts "Tree net [$output getName]: [llength $loads] buffers over [format %.1f [expr {[spread_of $loads] / double($dbu)}]] um, $index far groups through $repeaters repeaters"
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
