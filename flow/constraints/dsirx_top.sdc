@@ -94,18 +94,24 @@ set_output_delay {*}$core_outside -min 0 [get_ports {cfg_* sts_*}]
 # SCAN
 # Chain 6K+c belongs to partition K, on rclkK for c = 0 to 4 and on core_clk
 # for c = 5. Chains 24 to 26 are the top's own, on core_clk. Half of the
-# period is left outside in every mode.
+# period is left outside in every mode. The flow repairs the scan inputs on
+# core_clk with 10 ps more hold in hand: their budget counts from the
+# register nearest the mean, which the flow picks over SS and FF together and
+# sign-off at each corner alone, and scan_in[25] kept only 0.9 to 1.2 ps at FF
+# in sign-off after 15 ps at global route (experiments b2 and b5).
 for {set chain 0} {$chain < 27} {incr chain} {
   set trio [expr {$chain / 6}]
   if {$chain < 24 && $chain % 6 < 5} {
     set outside [at_mean_arrival rclk$trio]
     set half [expr {$rclk_period / 2.0}]
+    set early 0
   } else {
     set outside $core_outside
     set half [expr {$core_period / 2.0}]
+    set early [expr {$mode eq "flow" ? -10 : 0}]
   }
   set_input_delay {*}$outside -max $half [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min $early [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $half [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
