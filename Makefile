@@ -80,8 +80,8 @@ signoff-checks: signoff-dsirx_top
 	@$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final; echo $$? > build/signoff/checks.status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode of
-# both levels, taken from the routed databases as they stand. It builds none
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode and
+# corner of both levels, taken from the routed databases as they stand. It builds none
 # of them, so the views are those of the layout that sign-off read. The
 # partition's LEF and Liberty are its own views, which the top was built with.
 HANDOFF ?= build/handoff
@@ -92,7 +92,7 @@ handoff_sources = $(foreach level,$(LEVELS),$(foreach kind,odb gds v spef,build/
   $(TRIO_VIEWS)/dsirx_trio.lef $(foreach corner,$(HANDOFF_CORNERS),$(TRIO_VIEWS)/dsirx_trio_$(corner).lib)
 handoff_files = $(foreach level,$(LEVELS),$(foreach kind,gds lef v spef,$(HANDOFF)/$(level).$(kind)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
 
 # session level, settings, script, log name
 handoff_session = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TRIO_VIEWS=$(TRIO_VIEWS) HANDOFF=$(HANDOFF) \
@@ -111,11 +111,11 @@ handoff:
 	  for kind in gds v spef; do cp build/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind; done; \
 	done
 	cp $(TRIO_VIEWS)/dsirx_trio.lef $(foreach corner,$(HANDOFF_CORNERS),$(TRIO_VIEWS)/dsirx_trio_$(corner).lib) $(HANDOFF)/
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: SDC of both levels, $$mode mode"; \
-	  $(call handoff_session,dsirx_trio,CORNER=SS SIGNOFF_MODE=$$mode,write_handoff_sdc.tcl,dsirx_trio_$${mode}_sdc); \
-	  $(call handoff_session,dsirx_top,CORNER=SS SIGNOFF_MODE=$$mode,write_handoff_sdc.tcl,dsirx_top_$${mode}_sdc); \
-	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: SDC of both levels, $$mode mode, $$corner"; \
+	  $(call handoff_session,dsirx_trio,CORNER=$$corner SIGNOFF_MODE=$$mode,write_handoff_sdc.tcl,dsirx_trio_$${mode}_$${corner}_sdc); \
+	  $(call handoff_session,dsirx_top,CORNER=$$corner SIGNOFF_MODE=$$mode,write_handoff_sdc.tcl,dsirx_top_$${mode}_$${corner}_sdc); \
+	done; done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: top timing model at $$corner"; \
 	  $(call handoff_session,dsirx_top,CORNER=$$corner,write_handoff_model.tcl,dsirx_top_$${corner}_model); \

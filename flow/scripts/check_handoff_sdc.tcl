@@ -64,12 +64,12 @@ if {$constraints eq "handoff"} {
     error "sources [lindex $args end]"
   }
   sta::redirect_string_begin
-  set failed [catch {read_sdc $::env(HANDOFF)/$::env(LEVEL)_$::env(HANDOFF_MODE).sdc} message]
+  set failed [catch {read_sdc $::env(HANDOFF)/$::env(LEVEL)_$::env(HANDOFF_MODE)_$::env(CORNER).sdc} message]
   set log [sta::redirect_string_end]
   rename source {}
   rename source_disabled source
   settings
-  set sdc $handoff/${level}_$mode.sdc
+  set sdc $handoff/${level}_${mode}_$::env(CORNER).sdc
   set problems {}
 
   puts -nonewline $log

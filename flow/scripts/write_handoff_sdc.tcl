@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 
 set mode $::env(SIGNOFF_MODE)
 set handoff $::env(HANDOFF)
-set sdc $handoff/${level}_$mode.sdc
+# One file a corner: the register nearest the mean is not the same one at
+# every corner, and at FF the top's SS choice moved a port budget by 3.3 ps.
+set sdc $handoff/${level}_${mode}_$corner.sdc
 write_sdc -no_timestamp -digits 4 $sdc.body
 
 # HEADER
@@ -24,7 +26,7 @@ set text [read $body]
 close $body
 file delete $sdc.body
 set out [open $sdc w]
-puts $out "# $level, $mode mode, for the routed layout with its clock tree built."
+puts $out "# $level, $mode mode, $corner corner, for the routed layout with its clock tree built."
 puts $out "# Written by flow/scripts/write_handoff_sdc.tcl from $::env(SDC_FILE)."
 puts $out "# Port delays given against the registers' mean clock arrival name the"
 puts $out "# register nearest that mean at $corner as their -reference_pin."
