@@ -666,7 +666,17 @@ The port budgets count from the register nearest the mean arrival, which the
 balance moves, and OpenSTA can't replace an input delay that has a reference
 pin once it is set, so the repair stage reads the SDC afresh on the balanced
 tree, as sign-off does. Read before the balance, the budgets of run t9 left a
-scan input 1.0 ps short of hold at FF.
+scan input 1.0 ps short of hold at FF. The flow's SDC also repairs the scan
+inputs on ``core_clk`` with 10 ps more hold in hand than sign-off asks,
+because the flow picks the budget's reference register over SS and FF
+together and sign-off at each corner alone.
+
+In run t12 (commit ``44f75ad``, the sign-off run of release 1.1) the tree took
+eleven repeaters on four long tree nets and 287 delay buffers in the balance.
+Flat, every ``core_clk`` flip-flop and SRAM clock pin arrived within 421.4 ps
+of the top pin and within 73.2 ps of each other at SS (52.5 ps at FF), the
+port registers within 25.7 ps of the mean, and the worst register clock pin
+slew of the top was 14.7 ps at TT.
 
 Power grid
 ----------

@@ -221,10 +221,11 @@ writes the word alone, because the kit's model ORs every write into the old
 word.
 
 ``make maxskew`` was run on the RTL of this bench and on the routed netlists of
-run t8, the sign-off run of release 1.0, two simulations at a time. All 36 runs
-passed, and ``runs/maxskew.txt`` gives each with its lines and words. The
-top's netlist there has resized scan flops (SDFHx2), for which the bench's own
-models were added before its view could be built. A seed gives the
+run t12, the sign-off run of release 1.1, two simulations at a time. All 36 runs
+passed, and ``runs/maxskew.txt`` gives each with its lines and words, followed
+by the 36 passing runs on the netlists of run t8 (release 1.0). The top's
+netlists have resized scan flops (SDFHx2), for which the bench has its own
+models. A seed gives the
 same stimulus in every view, so the ends and the skew are shown once:
 
 .. list-table::
@@ -296,19 +297,20 @@ each trio at 13.716 Gb/s.
    * - RTL
      - 12 of 12
      - 0.2 s
-     - 258 s
+     - 163 s
    * - partition netlist in the RTL top
      - 12 of 12
-     - 1.0 s to 1.6 s
-     - 284 s
+     - 0.8 s to 0.9 s
+     - 183 s
    * - top and partition netlists
      - 12 of 12
-     - 1.2 s to 1.4 s
-     - 306 s
+     - 1.1 s to 1.3 s
+     - 198 s
 
 The builds ran beside other jobs, and most of each view's time went into its
 build. With the netlists of runs t2 and t6, every run of the bench's CI list
-also passed at seed 1. That was not repeated on the netlists of run t8.
+also passed at seed 1. That was not repeated on the netlists of runs t8 and
+t12.
 
 Saturation. The ``saturation`` run sends 65,540 long packets of data type 0x29
 with no payload bytes and a wrong CRC, in sixteen bursts of 4,095 and one of 20.

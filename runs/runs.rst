@@ -151,6 +151,29 @@ estimated from placement. Areas are the core's.
      - 0 at global route
      - 0 (router), deck clean beside stock markers
      - 38,505
+   * - t11
+     - 1edd53d
+     - both, from an empty build folder
+     - ``make signoff``: routed, GDS, sign-off, own checks
+     - +45.6 (output), +53.3
+     - 0
+     - +477.6 (flow's report)
+     - +1.0 (FF, one scan input); flat -1.2 (own check)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
+   * - t12
+     - 44f75ad
+     - both, from an empty build folder
+     - ``make signoff``: routed, GDS, sign-off PASS at both levels, own checks
+       passed
+     - +44.4 (output), +56.4
+     - 0
+     - +474.7 (flow's report)
+     - +4.8 (FF)
+     - 0 at global route
+     - 0 (router), deck clean beside stock markers
+     - 38,505
 
 s1: first synthesis and the elastic-buffer size
 -----------------------------------------------
@@ -762,7 +785,7 @@ register clock pin slew to 44 ps, with a flat skew of 46 ps at SS and 70 ps at
 FF.
 
 t9: leaves split, from t8's build folder
----------------------------------------
+----------------------------------------
 
 Run t9 is ``make -j2 signoff`` at commit ``03c8368`` in a clone whose build
 folder was a copy of t8's. The content keys left synthesis, the whole
@@ -859,16 +882,16 @@ not empty, and b2 to b4 ran with 6 or 8 threads beside one another.
      - +14.1 / +0.0, and -6.1 at SS
      - +47.9
      - 2.21%
-     - 85.4 / see below
+     - 85.4 / not run
      - 41.2 (SS)
    * - b5
      - b4 with repeaters at most 80 um apart on long tree nets
      - 287 / 406
-     - +14.8 / see below
-     - see below
-     - see below
-     - see below
-     - see below
+     - +14.8 / +0.95 (sign-off; +4.9 flow)
+     - +53.3
+     - 2.25%
+     - 73.9 / 50.5
+     - 26.1 (SS)
 
 In b1 the hoisting turned t9's 1,072 delay steps of the first round into 219
 buffers, and the worst drop fell from 2.59% to 2.23%. The units' spread at
@@ -910,3 +933,265 @@ capture register arrived at 427 ps. That branch hangs on the clock gates'
 tree, whose net ``clknet_1_0__f_core_clk`` reaches its four loads over
 186 um. A commit at b4's settings (``257672a``) had started a clean run, which
 was stopped in the top's clock tree once b4 had missed.
+
+b5 keeps b4's balance and drives every group of a tree net's loads that
+stands more than 80 um from its buffer through repeaters at most 80 um apart.
+Four nets qualified, among them the two that b2 and b4 had pointed at, and
+eleven BUFx16f repeaters went in. The balance then needed 287 delay buffers.
+The top gave SIGNOFF PASS (commit ``1edd53d`` plus the experiment's build
+folder, so not a sign-off run): setup +53.3 ps at SS, hold +13.0 ps at SS and
++0.95 ps at FF, port registers within 26.1 ps of the mean, clock pin slew
+14.4 ps at TT, IR drop 2.25%, power 81.0 mW. The own clock check gave a flat
+skew of 73.9 ps at SS and 50.5 ps at FF, and flat timing met hold by 0.1 ps at
+FF. The thin hold, in sign-off and flat, is scan_in[25] into
+``u_dcs_config/parameters[3]``, which the flow had left with 15 ps at global
+route: the flow picks the port budget's reference register over SS and FF
+together, sign-off at each corner alone. The flow's SDC now repairs the scan
+inputs on ``core_clk`` with 10 ps more hold in hand (commit ``44f75ad``).
+
+t11: one make signoff at commit 1edd53d
+---------------------------------------
+
+Run t11 is ``make -j2 signoff THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of
+commit ``1edd53d`` (b5's settings) with an empty build folder, in 1 h 20 min
+(4,800 s). The partition's DEF and netlist, and the top's placement, came out
+byte for byte as in t8, and the top from its clock tree on as in b5, to
+0.1 ps. Both levels gave SIGNOFF PASS: the partition with 27 checks, the top
+with 29. Six own checks passed and one failed::
+
+    func  FF  setup WNS    209.4 ps TNS        0.0   hold WNS     -1.2 ps TNS       -1.2   clocks propagated
+    FAIL flattiming
+
+The flat miss is scan_in[25] into ``u_dcs_config/parameters[3]``, the path
+that kept 0.96 ps at FF in the top's own sign-off. ``make signoff`` therefore
+exited with status 2 (``not signed off: checks``). Commit ``44f75ad``, whose
+flow SDC repairs that input with 10 ps more in hand, had been started as run
+t12 before t11 ended.
+
+t12: one make signoff at commit 44f75ad, signed off
+---------------------------------------------------
+
+Run t12 is ``make -j2 signoff THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of
+commit ``44f75ad`` with an empty build folder: synthesis, both levels to GDS,
+the sign-off command at both levels and all seven own checks, in 1 h 17 min
+(4,650 s), with exit status 0::
+
+    dsirx_trio: SIGNOFF PASS
+    dsirx_top: SIGNOFF PASS
+    signed off at both levels, and every own check passed
+
+Half of its time ran beside run t11, whose top shared the cores until its own
+checks ended. The partition's DEF and netlist and the top's placement are
+byte for byte those of t8 and t11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``dsirx_trio`` (s)
+     - ``dsirx_top`` (s)
+   * - synthesis
+     - 60 (both levels)
+     -
+   * - floorplan, scan swap, power grid
+     - 30
+     - 75
+   * - global placement, scan stitch, detailed placement
+     - 117
+     - 217
+   * - clock tree
+     - 60
+     - 221
+   * - clock balance on the global routes
+     - \-
+     - 77
+   * - global route and repair
+     - 77
+     - 168
+   * - detailed route
+     - 880
+     - 1,007
+   * - fill, extraction, final report
+     - 40
+     - 124
+   * - timing views, one session a corner
+     - 49
+     - \-
+   * - sign-off command
+     - 516 (beside the top's layout)
+     - 617
+   * - own checks
+     - \-
+     - 831 (both levels)
+
+The top's tree: four long tree nets took eleven repeaters, the clock gates'
+and registers' leaves that reached past 20 um were split, and the balance
+took the 198 units from 300.6 to 438.6 ps at SS and 160.0 to 270.3 ps at FF
+into 365.1 to 422.8 ps and 210.6 to 247.5 ps with 287 delay buffers in three
+rounds. Repair at global route added 407 hold buffers.
+
+Before and after, by the misses that runs t6 to t9 left at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, limit
+     - t8 (``cf23e9a``)
+     - t9 (``03c8368``)
+     - t12 (``44f75ad``)
+   * - register clock pin slew at TT, 60 ps
+     - 73.5 ps, 4 pins over
+     - met
+     - 14.7 ps
+   * - port register offset from the mean, 50 ps
+     - 45.1 ps
+     - 27.6 ps
+     - 25.7 ps (SS), 16.8 ps (FF)
+   * - flat ``core_clk`` skew, 100 ps (own check)
+     - 59.3 ps SS, 68.8 ps FF
+     - 44 to 55 ps
+     - 73.2 ps SS, 52.5 ps FF
+   * - hold at FF, sign-off
+     - +4.7 ps
+     - -1.0 ps
+     - +4.8 ps
+   * - flat hold at FF (own check)
+     - +4.9 ps
+     - not run
+     - +4.6 ps
+   * - data pin slew at SS, 320 ps
+     - met
+     - met
+     - 258.2 ps
+   * - static IR drop, 2.5%
+     - 2.32%
+     - 2.59%
+     - 2.25%
+   * - setup at SS, sign-off
+     - +58.1 ps
+     - +44.5 ps
+     - +44.4 ps (output), +56.4 ps (register and input paths)
+   * - clock power, top
+     - 3.3 mW
+     - 4.6 mW
+     - 3.3 mW
+   * - power, top with four partitions
+     - 81.0 mW
+     - 81.0 mW
+     - 81.0 mW
+
+No data pin failed its slew limit, so the ECO stage on the routed database
+that the data pin slew of t6 had called for has nothing to mend, and no ECO
+ran.
+
+Worst paths in sign-off, functional mode (setup counts the register and input
+paths; the outputs' own worst is listed apart in the report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, check, corner
+     - slack (ps)
+     - path
+   * - ``dsirx_trio`` setup SS
+     - +8.6
+     - ``eb_rd_en`` to ``u_eb_read/u_late/q[10]``
+   * - ``dsirx_trio`` setup FF
+     - +79.2
+     - ``eb_rd_en`` to ``u_eb_read/u_late/q[14]``
+   * - ``dsirx_trio`` hold SS
+     - +19.1
+     - ``fe_state[25]`` to ``u_decode/state_q[25]``
+   * - ``dsirx_trio`` hold FF
+     - +5.0
+     - ``u_header/entry[7]`` to ``u_eb_array/g_entry[23].data[7]``
+   * - ``dsirx_top`` setup SS
+     - +56.4
+     - ``scan_in[23]`` to ``u_trio3/scan_in[5]``
+   * - ``dsirx_top`` setup FF
+     - +216.0
+     - ``scan_in[23]`` to ``u_trio3/scan_in[5]``
+   * - ``dsirx_top`` hold SS
+     - +21.5
+     - ``u_payload_crc/crc_error`` to ``u_status/sts_crc_errors[3]`` (scan input)
+   * - ``dsirx_top`` hold FF
+     - +4.8
+     - ``scan_in[12]`` to ``u_trio2/scan_in[0]``
+
+Clock figures of t12, from the sign-off command and the own clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - worst register clock pin slew, top (ps), limit 60 at TT
+     - 26.9
+     - 19.3
+     - 15.4
+   * - worst clock gate clock pin slew, top (ps)
+     - 14.4
+     - 10.7
+     - \-
+   * - ``lb_*`` port registers, worst offset from the mean (ps), limit 50
+     - 25.7
+     - 5.5
+     - 16.2
+   * - ``cfg_*`` port registers
+     - 11.9
+     - 9.5
+     - 16.8
+   * - ``sts_*`` port registers
+     - 22.8
+     - 2.2
+     - 10.7
+   * - ``lb_data`` clock gate's clock pin, offset from the mean (ps), not judged
+     - 80.5
+     - 57.8
+     - 45.4
+   * - flat ``core_clk`` skew (ps), limit 100
+     - 73.2
+     - 57.8
+     - 52.5
+   * - flat ``core_clk`` insertion (ps), limit 600
+     - 421.4
+     - 318.7
+     - 264.4
+
+Flat at SS, the top's 1,503 registers arrive at 348.2 to 421.4 ps, the nine
+SRAM clock pins at 390.0 to 398.8 ps and the four partitions' ``core_clk``
+registers at 398.0 to 412.1 ps; their ``rclk`` registers, from each ``rclkK``
+pin, at 186.1 to 241.6 ps. The partition alone: ``rclk`` insertion 250.9 ps
+and skew 55.1 ps, ``core_clk`` insertion 100.0 ps, worst clock pin slew
+59.4 ps at TT (limit 60). The clock gate of the 64 ``lb_data`` registers, whose
+clock pin saw 143.9 ps of slew at TT in t8, now sees 10 ps or so like every
+other gate; its clock pin arrives before the registers' mean, as every gate's
+does, by the delay of the gate and its own branch.
+
+The own checks gave: flat setup +51.1 ps at SS and flat hold +4.6 ps at FF
+(between ``u_trio3/u_eb_read/sts_overflow`` and
+``u_deskew/overflow_previous[3]``), read-enable loop +272.2 ps at SS, front-end
+hold +48.5 ps at SS, the Gray buses within 73.9 ps of spread and 229.6 ps of
+delay at SS (``runs/dsirx_graybus.rpt``), SLVT 20.89% over all levels, starting
+utilisation 58.43% and 52.16%, every scan chain shifted (27 at the top, 6 in
+the partition) and no unknown sample in the four-state run.
+
+Weaknesses that no check fails: the top's hold at FF is +4.8 ps and the
+partition's +5.0 ps, the flat hold +4.6 ps, and the partition's worst clock
+pin slew is 59.4 ps at TT against 60 ps. The worst IR drop, 2.25%, stays in
+the SRAM pin channel by the north edge, at the SRAM clock buffer of
+``u_lb_line1_bank0`` and its hold buffers. The balance delays units by up to
+about 60 ps at SS with BUFx4f chains, so the top's insertion (421.4 ps) is
+about 20 ps longer than t8's.
+
+From the same build folder, at commit ``44f75ad``, ``signoff run --release``
+gave SIGNOFF PASS at both levels (the partition with 28 checks, the top with
+30), and ``make maxskew`` passed 36 of 36 runs on the RTL and both routed
+netlists. ``make handoff`` wrote every view, but its check failed one of 16
+SDC comparisons: the top's functional SDC, written with the reference
+registers chosen at SS, gave a worst setup slack at FF of 212.7 ps against the
+project SDC's 216.0 ps (limit 1 ps). With the SDCs written per corner (commit
+``f06da3d``) the check passed on the same databases, each SDC exactly. These
+results make release 1.1 (``runs/release.txt``).
