@@ -1127,11 +1127,12 @@ Clock figures of t12, from the sign-off command and the own clock check:
      - SS
      - TT
      - FF
-   * - worst register clock pin slew, top (ps), limit 60 at TT
+   * - worst register clock pin slew, top (ps), own check with the SDC's
+       derates; limit 60 at TT (sign-off: 14.7 at TT)
      - 26.9
      - 19.3
      - 15.4
-   * - worst clock gate clock pin slew, top (ps)
+   * - worst clock gate clock pin slew, top (ps), own check
      - 14.4
      - 10.7
      - \-
