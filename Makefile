@@ -10,8 +10,7 @@ include flow/physical.mk
 include model/model.mk
 include checks/checks.mk
 include tb/long_runs.mk
-include eco/eco.mk
-include flow/eco1.mk
+include formal/formal.mk
 .DEFAULT_GOAL := help
 
 .PHONY: help
@@ -21,10 +20,9 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make physical   floorplan to detailed placement of both levels"
 	@echo "make model      reference model self-test and Murphi models (needs rumur)"
-	@echo "make signoff    every level to GDS and ECO 1, sign-off of all three and the own checks"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff (top with ECO 1)"
+	@echo "make signoff    every level to GDS, sign-off at both levels and the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
 	@echo "make digests    sha256 of every stage database, to compare a rebuild with a recorded run"
-	@echo "make eco1-maxskew  maximum-skew runs on the patched RTL and the ECO's netlists"
 
 # FUNCTION
 .PHONY: bench
@@ -51,26 +49,23 @@ ci-top: synth-dsirx_top
 	$(SIGNOFF) run signoff/dsirx_top.toml --early build/dsirx_top/synth/1_2_yosys.v --out build/check/dsirx_top.early
 
 # SIGN-OFF
-# Every level from its netlist to GDS, ECO 1 on the frozen top, the sign-off
-# command on the partition, the frozen top and the ECO's top, and the
-# project's own checks on both tops. Each step runs whatever failed before
-# it, and the goal fails at the end unless all three gave SIGNOFF PASS and
-# every check passed. A configuration whose misses are all pending gives
-# SIGNOFF OPEN, and exit status 0, so the verdict is read from its report.
-# The partition's sign-off can run beside the top's layout (make -j2). It
-# takes hours, outside CI.
-.PHONY: signoff signoff-dsirx_trio signoff-dsirx_top signoff-checks signoff-dsirx_top_eco1 signoff-checks-eco1
-signoff: signoff-dsirx_trio signoff-dsirx_top signoff-checks signoff-dsirx_top_eco1 signoff-checks-eco1
+# Every level from its netlist to GDS, the sign-off command at both levels and
+# the project's own checks. Each step runs whatever failed before it, and the
+# goal fails at the end unless both levels gave SIGNOFF PASS and every check
+# passed. A level whose misses are all pending gives SIGNOFF OPEN, and exit
+# status 0, so the verdict is read from its report. The partition's sign-off
+# can run beside the top's layout (make -j2). It takes hours, outside CI.
+.PHONY: signoff signoff-dsirx_trio signoff-dsirx_top signoff-checks
+signoff: signoff-dsirx_trio signoff-dsirx_top signoff-checks
 	@failed=""; \
-	for level in dsirx_trio dsirx_top dsirx_top_eco1; do \
+	for level in dsirx_trio dsirx_top; do \
 	  verdict=$$(cat build/signoff/$$level.verdict); echo "$$level: SIGNOFF $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$level"; \
 	done; \
 	[ "$$(cat build/signoff/checks.status)" = 0 ] || failed="$$failed checks"; \
-	[ "$$(cat build/signoff/checks_eco1.status)" = 0 ] || failed="$$failed checks-eco1"; \
 	$(MAKE) --no-print-directory digests > /dev/null; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: both levels of the frozen design and ECO 1, and every own check passed"
+	echo "signed off at both levels, and every own check passed"
 
 verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$(1)/report.json \
   > build/signoff/$(1).verdict 2>/dev/null || echo ERROR > build/signoff/$(1).verdict
@@ -86,17 +81,7 @@ signoff-dsirx_top: signoff-dsirx_trio gds-dsirx_top picture-routed-dsirx_top
 
 signoff-checks: signoff-dsirx_top
 	@$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final; echo $$? > build/signoff/checks.status
-
-# ECO 1 starts from the frozen top's routed database. Its sign-off waits for
-# the frozen top's, so that two sign-off runs never share the cores, and its
-# own checks read the ECO's top with the frozen partition.
-signoff-dsirx_top_eco1: signoff-dsirx_top eco1-gds
-	-$(SIGNOFF) run signoff/dsirx_top_eco1.toml -j $(SIGNOFF_CORES) --record
-	@$(call verdict,dsirx_top_eco1)
-
-signoff-checks-eco1: signoff-dsirx_top_eco1 signoff-checks
-	@$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final CHECKS_BUILD_dsirx_top=$(ECO1) \
-	  CHECKS_DESIGN=eco/dsirx_top_eco1.json CHECKS_OUT=build/checks_eco1; echo $$? > build/signoff/checks_eco1.status
+	-@$(MAKE) --no-print-directory picture-spares-dsirx_trio picture-spares-dsirx_top CHECKS_STAGE=6_final
 
 # STAGE DIGESTS
 # The sha256 of each level's saved stage databases, in stage order, so that a
@@ -105,8 +90,8 @@ signoff-checks-eco1: signoff-dsirx_top_eco1 signoff-checks
 # content that no design view shows, such as the router's stored access
 # points, so each is digested as its DEF (placement, wiring, power grid, date
 # line left out), and the global routes as their guide file.
-DIGEST_LEVELS = dsirx_trio dsirx_top dsirx_top_eco1
-DIGEST_STAGES = 2_floorplan 2_scan_swap 3_pdn 4_global_place 4_scan_stitch 4_place 5_cts 5_balance 5_grt \
+DIGEST_LEVELS = dsirx_trio dsirx_top
+DIGEST_STAGES = 2_floorplan 2_scan_swap 3_pdn 4_global_place 4_spares 4_scan_stitch 4_place 5_cts 5_balance 5_grt \
   6_route 6_final
 DIGEST_JOBS ?= 4
 
@@ -132,17 +117,16 @@ digests:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode and
-# corner of the partition and of the top with ECO 1, taken from the routed
-# databases as they stand. It builds none of them, so the views are those of
-# the layout that sign-off read. The partition's LEF and Liberty are its own
-# views, which the top was built with.
+# corner of both levels, taken from the routed databases as they stand. It
+# builds none of them, so the views are those of the layout that sign-off
+# read. The partition's LEF and Liberty are its own views, which the top was
+# built with.
 HANDOFF ?= build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_CHECK_CORNERS ?= SS FF
-# The shipped top is the frozen top's database with ECO 1 applied.
 handoff_build_dsirx_trio = build/dsirx_trio
-handoff_build_dsirx_top = $(ECO1)
+handoff_build_dsirx_top = build/dsirx_top
 handoff_sources = $(foreach level,$(LEVELS),$(foreach kind,odb gds v spef,$(handoff_build_$(level))/6_final.$(kind))) \
   $(TRIO_VIEWS)/dsirx_trio.lef $(foreach corner,$(HANDOFF_CORNERS),$(TRIO_VIEWS)/dsirx_trio_$(corner).lib)
 handoff_files = $(foreach level,$(LEVELS),$(foreach kind,gds lef v spef,$(HANDOFF)/$(level).$(kind)) \

@@ -9,8 +9,8 @@ CHECKS_PYTHON = cd $(CHECKS_ROOT) && PYTHONDONTWRITEBYTECODE=1 THREADS=$(CHECKS_
 # where the checks that need a clock tree fail).
 CHECKS_STAGE ?= 6_final
 CHECKS_ESTIMATED ?=
-# CHECKS_BUILD_dsirx_top names another build of the top (the ECO's), and
-# CHECKS_DESIGN and CHECKS_OUT its RTL and the checks' own folder.
+# CHECKS_BUILD_dsirx_top can name another build of the top, and CHECKS_DESIGN
+# and CHECKS_OUT its RTL and the checks' own folder.
 CHECKS_BUILD_dsirx_trio ?= build/dsirx_trio
 CHECKS_BUILD_dsirx_top ?= build/dsirx_top
 CHECKS_DESIGN ?= designs/dsirx_top.json
@@ -24,7 +24,7 @@ CHECKS_PARTITION_LIB ?= build/dsirx_trio/views/dsirx_trio_SS.lib
 utilisation_dsirx_trio = 58
 utilisation_dsirx_top = 52
 
-CHECKS = fourstate scanshift graybus clocks slvt utilisation flattiming
+CHECKS = fourstate scanshift graybus clocks slvt utilisation spares flattiming
 
 .PHONY: checks checks-selftest $(addprefix checks-,$(CHECKS))
 
@@ -89,6 +89,32 @@ checks-utilisation:
 	  --odb $(call checks_odb,dsirx_trio) --out $(CHECKS_OUT)/utilisation
 	$(CHECKS_PYTHON) checks/utilisation.py --level dsirx_top --target $(utilisation_dsirx_top) \
 	  --odb $(call checks_odb,dsirx_top) --out $(CHECKS_OUT)/utilisation
+
+# SPARE CELLS
+# Both levels run, whatever the first gives, and each prints its own line.
+checks-spares:
+	status=0; \
+	$(CHECKS_PYTHON) checks/spares.py --level dsirx_trio --odb $(call checks_odb,dsirx_trio) \
+	  --out $(CHECKS_OUT)/spares || status=1; \
+	$(CHECKS_PYTHON) checks/spares.py --level dsirx_top --odb $(call checks_odb,dsirx_top) \
+	  --out $(CHECKS_OUT)/spares || status=1; \
+	exit $$status
+
+# The picture reads the database as it stands and never asks the flow to
+# rebuild it, so it is remade on every call.
+CHECKS_KLAYOUT ?= $(or $(KLAYOUT),klayout)
+define spares_picture
+.PHONY: picture-spares-$(1)
+picture-spares-$(1):
+	mkdir -p $(CHECKS_BUILD_$(1))/reports $(CHECKS_BUILD_$(1))/logs
+	cd $(CHECKS_ROOT) && ODB=$(call checks_odb,$(1)) SHAPES=$(CHECKS_BUILD_$(1))/reports/spares_shapes.txt \
+	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) checks/spares_shapes.tcl \
+	  > $(CHECKS_BUILD_$(1))/logs/spares_picture.log 2>&1
+	cd $(CHECKS_ROOT) && $(CHECKS_KLAYOUT) -zz -r checks/spares_picture.py \
+	  -rd shapes=$(CHECKS_BUILD_$(1))/reports/spares_shapes.txt \
+	  -rd image=$(CHECKS_BUILD_$(1))/reports/$(1)_spares.png >> $(CHECKS_BUILD_$(1))/logs/spares_picture.log 2>&1
+endef
+$(foreach level,dsirx_trio dsirx_top,$(eval $(call spares_picture,$(level))))
 
 # SELF-TEST
 # Each check runs once on a planted fault or a broken input and must fail for

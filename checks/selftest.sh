@@ -107,6 +107,27 @@ expect_failure utilisation_start 'FIGURE utilisation_start_dsirx_trio_pct (2|3)[
   python3 checks/utilisation.py --level dsirx_trio --target 58 --floorplan $out/utilisation_sparse.odb \
   --odb "$SELFTEST_ODB" --out $out/utilisation
 
+# SPARE CELLS
+# A layout without spares must fail on its count, and one group planted with
+# a fault against each rule must fail on every one of them.
+make_fault tests/faults/spares/no_spares.tcl "$SELFTEST_ODB" $out/spares_none.odb
+expect_failure spares_none 'FIGURE spares_dsirx_trio_groups 0
+no spare group
+0 groups, 0 spare cells .* MISSED' \
+  python3 checks/spares.py --level dsirx_trio --odb $out/spares_none.odb --out $out/spares_none
+make_fault tests/faults/spares/broken_group.tcl $out/spares_none.odb $out/spares_broken.odb
+expect_failure spares_group 'group 000: 1 NAND2 in place of 2
+spare_g000_inv_1 is SLVT
+spare_g000_buf is a buffer of drive x12
+spare_g000_nor2_0/B is not on the group.s tie nets
+spare_g000_aoi22 is PLACED, not FIXED
+spare_g000_flop/D is not tied
+spare_g000_flop/QN reaches no scan input
+spare_g000_flop/CLK is behind a clock gate' \
+  python3 checks/spares.py --level dsirx_trio --odb $out/spares_broken.odb --out $out/spares_group
+expect_failure spares_input 'database is missing' \
+  python3 checks/spares.py --level dsirx_trio --odb build/absent.odb --out $out/spares_input
+
 # FLAT TIMING
 # A partition SPEF cut short must stop the timer, and a run without SPEF is
 # incomplete.

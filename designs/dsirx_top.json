@@ -20,7 +20,7 @@
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=skew", "+test=early_end", "+test=sync",
                          "+test=header_crc", "+test=formats", "+test=dcs", "+test=backpressure",
-                         "+test=shortburst", "+test=phases"]},
+                         "+test=shortburst", "+test=phases", "+test=saturation"]},
   "spec": "doc/specification.rst",
   "model": "model/dsirx_model.py",
   "macros": ["fakeram_256x64", "dsirx_trio"],

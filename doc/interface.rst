@@ -260,7 +260,7 @@ that same edge depends on the release:
    * - 1.0 and 1.1
      - zero, so an event counted at that edge is lost
      - all bits clear
-   * - 1.2 onward (the frozen top with ECO 1)
+   * - 1.2 (by ECO 1 on the frozen top's layout) and 2.0 onward (in the RTL)
      - the number of events counted at that edge, so none is lost
      - bit K set if trio K's EB overflows at that edge, the other bits clear
 

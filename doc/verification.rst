@@ -14,7 +14,8 @@ to ``dut.u_trio3``.
 
 A Python reference model (``model/dsirx_model.py``) encodes and decodes the same
 streams. Its self-test round-trips random bursts at all 14 word offsets and
-checks the mapping, the header CRC example and the deskew band. Traces of the
+checks the mapping, the header CRC example, the deskew band and the status rule
+at a clearing edge. Traces of the
 bench's workload, formats, header, DCS, sync and early-end streams were run
 through the model, and every expected line and register matched.
 
@@ -36,8 +37,9 @@ Bench runs
        written dropped, later lines intact, and a burst that rises at the first
        ``rclk`` edge after the release received
    * - ``skew``
-     - exactly ``EB_ENTRIES`` - 16 words over several phases accepted, and skew
-       beyond ``EB_ENTRIES`` - 8 words raising a deskew error with no line written
+     - exactly ``EB_ENTRIES`` - 16 words over several phases accepted, skew
+       beyond ``EB_ENTRIES`` - 8 words raising a deskew error with no line
+       written, and 1,100 short bursts whose start words differ in sync type
    * - ``early_end``
      - a trio ending its burst 200 and 12 words early, and ends inside headers
        and after empty packets, followed by intact bursts
@@ -45,22 +47,30 @@ Bench runs
      - a corrupted first sync word, a trio locking on the sync before header
        copy 2, a data word ending in symbol 3 before the post word
    * - ``header_crc``
-     - header copy errors on one copy and on both, payload CRC errors
+     - header copy errors on one copy and on both, payload CRC errors, and 1,100
+       short bursts that end inside a header
    * - ``formats``
      - RGB888 with blanking and back to back, RGB101010, compressed lines
    * - ``dcs``
      - every register of the interface, status clear, short, long and bad
        writes, scrambling switched on with all sync types, the latency window
-       of every register write at the ports, and a status clear that meets a
-       counted event at its own edge and at the next
+       of every register write at the ports, status clears that meet header
+       and deskew errors around their own edge, and ``rst_core_n`` at the edge
+       of a header error
    * - ``backpressure``
      - random ``lb_ready``, and EB overflow under a slowed ``core_clk``, in
        lockstep and on one trio alone whose EB is never read, each held to the
-       overflow bound of the specification
+       overflow bound of the specification, and a status clear at the edge of
+       an overflow
    * - ``shortburst``
      - a short burst that one trio misses across a ``rst_core_n`` release
    * - ``phases``
      - further random clock phases and launch delays
+   * - ``saturation``
+     - short compressed lines with a wrong CRC, which a low ``lb_ready`` keeps
+       out of the full line buffer, taking ``sts_crc_errors`` and
+       ``sts_lines_dropped`` to 0xFFFF, then a status clear with a header error
+       at its edge
 
 The eight-cycle bound from read to SRAM write is held by assertions in the
 line-buffer RTL, which are active in every run.
@@ -93,40 +103,19 @@ Over 37 seeds of the ``dcs`` run (518 writes) the latency ran from 30.007 ns to
 Status clear at a counted event
 -------------------------------
 
-The ``dcs`` run ends with three bursts under a ``core_clk`` of 1.5 ns, so that
-every EB holds words and the top reads one word each cycle. Each burst carries a
-write of 0xB1 and then a packet whose header copy 1 the post word cuts short,
-which counts a header error. With the post word two words after the sync that
-closes the write, the header error reaches ``sts_header_errors`` at the edge at
-which ``cfg_update`` rises. The bench samples the counter at the falling edges
-around that edge:
+A status clear keeps the events counted at its own edge (interface
+specification, Status clear). The RTL holds this rule from release 2.0.
+Release 1.2 had it through ECO 1 on the frozen top, and releases 1.0 and 1.1
+lost those events.
 
-.. list-table::
-   :header-rows: 1
-
-   * - burst
-     - expected at the ``cfg_update`` edge
-     - expected one edge later
-   * - bit 0 = 0, post word 2 words after the closing sync
-     - the count before plus one
-     - the same
-   * - bit 0 = 1, post word 2 words after
-     - zero, the event is lost
-     - zero
-   * - bit 0 = 1, post word 3 words after
-     - zero
-     - one
-
-The first burst shows at the ports that the event and the write share one edge.
-
-ECO 1: the clear keeps its events
----------------------------------
-
-From release 1.2 a status clear keeps the events of its own edge (interface
-specification, Status clear). The bench, model and RTL of the frozen design
-stay as they are. The patched copies in ``build/eco1/src`` (``make
-eco1-sources``) carry the new cases, and ``signoff/dsirx_top_eco1.toml`` runs
-them on the patched RTL.
+The bench checks the rule at the ports. Under a ``core_clk`` of 1.5 ns every
+EB holds words and the top reads one word each cycle, so an event caused by a
+word a given number of reads after the sync that closes a write of 0xB1 is
+counted at a fixed edge from that write's ``cfg_update`` edge. A header error
+from a post word two words after the closing sync is counted at that edge, and
+so is a deskew error from a post word on one trio alone three words after it.
+The bench samples the counter at the falling edges before, at and after the
+``cfg_update`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +124,23 @@ them on the patched RTL.
      - case
      - expected
    * - ``dcs``
-     - a header error at the clearing edge, and the cases of the table above
-     - the counter reads one at the clearing edge, where release 1.1 read zero
+     - a write of 0xB1 with bit 0 = 0 and a header error at its edge
+     - the count before plus one at that edge, which shows at the ports that
+       the event and the write share one edge
    * - ``dcs``
-     - a deskew error one edge before, at and one edge after the clearing edge
-     - zero, one and one after the clear
+     - a status clear with a header error one edge before, at and one edge
+       after its own edge
+     - zero, one and zero at the clearing edge, and zero, one and one an edge
+       later
    * - ``dcs``
-     - ``rst_core_n`` asserted at an edge where a header error is counted
-     - every ``sts_*`` output zero after the first edge of the reset
+     - a status clear with a deskew error one edge before, at and one edge
+       after its own edge
+     - as for the header error
+   * - ``dcs``
+     - ``rst_core_n`` asserted at an edge at which a header error is counted,
+       beside the same burst without the reset
+     - every ``sts_*`` output zero after the first edge of the reset, and the
+       count at that edge without it
    * - ``backpressure``
      - an EB overflow at the clearing edge; the write is moved by the edges it
        missed by, from a first write with bit 0 = 0
@@ -163,16 +161,20 @@ events in one cycle. Both statements were shown by a formal run on the merge,
 unpack, line-buffer writer, payload CRC and DCS blocks with the partition
 inputs free, which is not kept in the repository, so the double count of
 ``sts_lines_dropped`` at a clearing edge has no bench case. The RTL loads the
-2-bit increment at a clear, and the equivalence check holds the layout to it.
+2-bit increment at a clear.
 
-A counter at 0xFFFF that counts at the clearing edge is shown by ``make
-eco1-saturation`` outside CI: 65,540 header-error bursts take
-``sts_header_errors`` to 0xFFFF, and a clear with a header error at its edge
-leaves one (83 s on the RTL). On the RTL of release 1.1 it leaves zero, and the
-run fails.
+A counter at 0xFFFF that counts at the clearing edge needs 65,535 bursts, so
+it is shown by ``make saturation-clear`` outside CI (see Runs outside CI).
 
-Function checks of the ECO at commit ``1611de5``, from ``make
-ci-eco1-function``:
+The old clear is a planted fault of the top's sign-off configuration
+(``tests/faults/bench/old_clear.patch``, fault ``old_clear``), which the
+``faults`` check applies to a copy of the project and which the bench must
+fail.
+
+At release 1.2 these cases ran on copies of the frozen RTL, bench and model
+patched by ECO 1, under the ECO's own sign-off configuration, which drew its
+mutants in ``dsirx_status`` and the top's own connections alone. Its function
+checks at commit ``1611de5``:
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +192,22 @@ ci-eco1-function``:
    * - the new bench on the RTL of release 1.1
      - ``dcs``, ``backpressure`` and ``saturation`` fail, the other nine pass
 
-The three survivors:
+Its three survivors were:
 
 - one bit of the saturation constant of a counter that no CI run saturates
-  (lines written, header errors or deskew errors; the long run saturates
-  header errors only);
+  (lines written, header errors or deskew errors), which stays a known
+  weakness (see Survivors and known weaknesses);
 - one SRAM address bit inverted on one bank in the top's connections, which
   remaps reads and writes alike;
 - ``word_last`` of the payload CRC held high in the top's connections, where
   only the verdict of a packet's last word is used.
 
-The other blocks are simulated as written (``[[mutants.keep]]``), because
-ECO 1 does not change them and their mutants were judged at release 1.1.
-
 Results
 -------
 
-Figures from the bench and mutant runs of ``signoff`` at commit ``1d628e5``.
-The whole sign-off runs at commits ``07c2325`` (partition) and ``7d82864``
-(top) gave the same coverage and mutant figures.
+Figures from ``make ci-function`` (``signoff run`` of lock, design, bench,
+coverage and mutants at both levels, on 4 cores) on the sources of release
+2.0, with the status clear in the RTL and the cases above in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -217,16 +216,16 @@ The whole sign-off runs at commits ``07c2325`` (partition) and ``7d82864``
      - ``dsirx_top``
      - ``dsirx_trio``
    * - bench runs passed
-     - 11 of 11, 5.5 s of simulation
-     - 11 of 11, 5.7 s
+     - 12 of 12, 41.9 s of simulation
+     - 11 of 11, 13.3 s
    * - per-trio throughput
      - 13.716 Gb/s
      - 13.716 Gb/s
    * - line coverage
-     - 843 of 845
+     - 849 of 849
      - 343 of 343
    * - branch coverage
-     - 347 of 348
+     - 350 of 350
      - 127 of 127
    * - mutants caught, all modules
      - 29 of 30
@@ -235,13 +234,20 @@ The whole sign-off runs at commits ``07c2325`` (partition) and ``7d82864``
      - 17 of 20
      - 16 of 20
 
-The lines not covered are the saturation of the status counters, which needs
-65,535 events (about 690 us of link time). The ``saturation`` run outside CI
-reaches them.
+The top's twelve runs took 41.9 s together, and the sign-off command noted
+that this is above the 40 s it advises, because gate-level runs and mutants
+repeat every run. The ``saturation`` run alone takes 21 s to 27 s of that.
+The same runs took 34.1 s in a bench-only run of the same sources and 27.4 s
+at commit ``1611de5``, so the total follows the load on the machine more than
+the bench. Every survivor at both levels is one of those listed below.
 
-After the DCS latency window and the status clear cases were added to the
-``dcs`` run, ``signoff run --only lock,design,bench`` passed 11 of 11 runs at
-both levels. Coverage and mutants were not run again for this change.
+Before the ``saturation`` run joined the CI list, the lines and branches not
+covered were the saturation of the status counters. At commit ``1d628e5`` the
+top gave 11 of 11 runs in 5.5 s, 843 of 845 lines, 347 of 348 branches and the
+same mutant figures as now (29 of 30, 17 of 20). The partition gave 11 of 11
+runs in 5.7 s and the figures above. The whole sign-off runs at commits
+``07c2325`` (partition) and ``7d82864`` (top) gave the same coverage and
+mutant figures.
 
 Survivors and known weaknesses
 ------------------------------
@@ -268,14 +274,37 @@ the ``backpressure`` run. Depending on where the pointers stand, it misses full
 and the overflow status rises late or not at all, past the bound that the
 specification gives.
 
+One weakness remains that the ports do show. Inverting one bit of the
+saturation constant of ``sts_lines_written``, ``sts_header_errors`` or
+``sts_deskew_errors`` changes that counter only once it has reached 0xFFFF,
+and no CI run takes these three there. The mutant survived the draw of release
+1.2, which was confined to the status block, and the draw over the whole design
+at release 2.0 does not contain it. No CI test can reach it within the bench's
+rules:
+
+- A header or deskew error aborts its burst, and a burst counts one header
+  error, or one deskew error and two when a trio starts beyond the band. Either
+  counter needs tens of thousands of bursts. The 65,540 header-error bursts of
+  ``make saturation-clear`` take 4.6 ms of link time and 90 s to 130 s of
+  simulation, against 40 s for all runs together.
+- Every line written is read out through ``lb_data``, 720 words at one word a
+  cycle, before its slot is free again, so 65,535 lines take at least 47 ms.
+- The bench may not reach inside the design to preset a counter.
+
+``make saturation-clear`` covers ``sts_header_errors`` outside CI. With bit 7
+of that counter's saturation constant inverted it fails after 65,536 errors
+(``sts_header_errors`` = 65,407), while the ``saturation`` and ``header_crc``
+runs pass.
+
 Runs outside CI
 ---------------
 
 Two runs stay off the bench's CI list, because they take long or need the
-routed netlists. ``make maxskew`` and ``make saturation`` (``tb/long_runs.mk``)
-run them through ``tb/long_runs.py``, which builds its own Verilator benches
-under ``build/long_runs`` and writes ``maxskew.txt`` and ``saturation.txt``
-there. Its options choose the views, the number of seeds and the netlists.
+routed netlists. ``make maxskew`` and ``make saturation-clear``
+(``tb/long_runs.mk``) run them through ``tb/long_runs.py``, which builds its
+own Verilator benches under ``build/long_runs`` and writes ``maxskew.txt`` and
+``saturation_clear.txt`` there. Its options choose the views, the number of
+seeds and the netlists.
 
 Maximum skew. The ``workload`` run, with the largest tolerated skew of
 ``EB_ENTRIES`` - 16 = 36 words at 52 entries, goes through seeds 1 to 12. Seed s
@@ -304,7 +333,7 @@ the edge. The SRAM is the kit's ``fakeram_256x64`` model in a run-time copy that
 writes the word alone, because the kit's model ORs every write into the old
 word.
 
-``make eco1-maxskew`` ran the same workload with the patched bench on the
+At release 1.2 the same workload ran with the bench patched by ECO 1 on the
 patched RTL, the routed partition and the top with ECO 1 of run t14, the
 sign-off run of release 1.2, three simulations at a time. All 36 runs passed,
 and ``runs/maxskew.txt`` gives each with its lines and words, followed by the
@@ -398,21 +427,33 @@ build. With the netlists of runs t2 and t6, every run of the bench's CI list
 also passed at seed 1. That was not repeated on the netlists of runs t8 and
 t12.
 
-Saturation. The ``saturation`` run sends 65,540 long packets of data type 0x29
-with no payload bytes and a wrong CRC, in sixteen bursts of 4,095 and one of 20.
-Every quiet point checks the exact count, and ``sts_crc_errors`` must read
-0xFFFF after the last burst. It covers 690 us of link time, and the mutant and
-gate-level checks would repeat it many times, so it stays out of CI.
+Clear of a saturated counter. The ``saturation_clear`` run sends 65,540 short
+bursts that end inside header copy 1, one header error each, which take
+``sts_header_errors`` to 0xFFFF, and then a status clear with a header error
+at its own edge, after which the counter must read one.
 
-``make saturation`` passed on the RTL: ``sts_crc_errors`` read 0xFFFF after
-65,540 errors, in 16 s of simulation. Run by hand on the two netlist builds of
-``make maxskew``, it passed as well, in 143 s and 181 s.
+``make saturation-clear`` passed on the release 2.0 RTL, with
+``sts_header_errors`` at 0xFFFF before the clear and 0x0001 at it, in 92 s of
+simulation after a build of 359 s beside other jobs. At release 1.2 the same
+run passed on the patched RTL in 83 s. On the RTL of release 1.1 it leaves
+zero, and the run fails.
+
+Until release 1.1 the ``saturation`` run stayed out of CI and ``make
+saturation`` ran it: 65,540 long packets of data type 0x29 with no payload
+bytes and a wrong CRC, in sixteen bursts of 4,095 and one of 20, after which
+``sts_crc_errors`` had to read 0xFFFF. It passed on the RTL in 16 s of
+simulation, and by hand on the two netlist builds of ``make maxskew`` in 143 s
+and 181 s. The bench of release 1.2 made it a CI run of about the same link
+time (690 us), with short compressed lines that saturate
+``sts_lines_dropped`` as well, so the long form is no longer kept.
 
 Checks seen to fail
 -------------------
 
-Each new check was run once against an altered copy of the RTL or of a netlist
-outside the repository.
+Each new check was run once against an altered copy of the RTL or of a
+netlist. The old clear stays in the repository as the planted fault
+``old_clear`` of the top's sign-off configuration; the other alterations were
+made outside it.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +461,15 @@ outside the repository.
    * - check
      - alteration
      - outcome
-   * - status clear at a counted event (``dcs``)
+   * - status clear at a counted event (``dcs``, ``backpressure``,
+       ``saturation``)
+     - the clear of releases 1.0 and 1.1 (fault ``old_clear``)
+     - caught by ``dcs`` (6 errors), ``backpressure`` (3) and ``saturation``
+       (3); the other nine runs pass
+   * - ``rst_core_n`` at the edge of a header error (``dcs``)
+     - ``dsirx_status`` loads the increment of its own edge at a reset
+     - fails: ``sts_header_errors`` reads 1 after the first edge of the reset
+   * - status clear at a counted event, release 1.1 bench (``dcs``)
      - ``dsirx_status`` keeps the increment of the clear's own edge
      - fails at seeds 1 to 3: ``sts_header_errors`` reads 1 at and after the
        clear, expected 0
@@ -428,9 +477,12 @@ outside the repository.
      - ``dsirx_payload_crc`` takes the write two cycles later
      - fails at seeds 1 and 3, with writes at 34.582 ns and 34.822 ns against
        34.330 ns; at seed 2 every write stays inside the window
-   * - saturation (``saturation``)
+   * - saturation, release 1.1 long form
      - ``dsirx_status`` lets the counters wrap
      - fails: ``sts_crc_errors`` reads 4 after 65,540 errors
+   * - clear of a saturated counter (``saturation_clear``)
+     - bit 7 of the saturation constant of ``sts_header_errors`` inverted
+     - fails after 65,536 errors: ``sts_header_errors`` reads 65,407
    * - maximum skew on both netlist views
      - the partition netlist with the output buffer of ``eb_data[5]`` replaced
        by an inverter (``--partition-netlist``)

@@ -25,8 +25,10 @@ scan_dsirx_trio = SCAN_CHAINS='rclk rclk rclk rclk rclk core_clk'
 scan_dsirx_top = SCAN_CHAINS='$(strip $(foreach chain,$(shell seq 0 23),-) core_clk core_clk core_clk)'
 place_dsirx_trio = PLACE_DENSITY=0.68 REPAIR_TIMING_PLACED=1 HARD_FENCES=gray_crossing
 place_dsirx_top = PLACE_DENSITY=0.62 REPAIR_TIMING_PLACED=1 HARD_FENCES=
+spares_dsirx_trio = SPARE_PITCH=10 SPARE_FLOP_REACH=10 SPARE_FLOP_NEIGHBOURS=4
+spares_dsirx_top = SPARE_PITCH=18 SPARE_FLOP_REACH=10 SPARE_FLOP_NEIGHBOURS=4
 cts_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
-grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=20
+grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=20
 final_dsirx_trio = CORNERS='SS FF'
 cts_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LEAF_DIAMETER=20 LEAF_FANOUT=10 TREE_REACH=80
 balance_dsirx_top = CORNERS='SS FF' LAYER_ADJUSTMENT=0.25 CLOCK_WINDOW=40 CLOCK_DELAY_STEP=17 CLOCK_DELAY_STEP_FF=10
@@ -86,8 +88,11 @@ $(call stage,$(1),3_pdn,pdn_$(subst dsirx_,,$(1)).tcl,\
 $(call stage,$(1),4_global_place,global_place.tcl,\
   build/$(1)/3_pdn.odb $(call sdc,$(1)) flow/scripts/global_place.tcl $(call top_inputs,$(1)),\
   build/$(1)/4_global_place.odb,$(layers_$(1)) $(place_$(1)))
+$(call stage,$(1),4_spares,spares.tcl,\
+  build/$(1)/4_global_place.odb $(call sdc,$(1)) flow/scripts/spares.tcl $(call top_inputs,$(1)),\
+  build/$(1)/4_spares.odb,$(spares_$(1)))
 $(call stage,$(1),4_scan_stitch,scan_stitch.tcl,\
-  build/$(1)/4_global_place.odb $(call sdc,$(1)) flow/scripts/scan_stitch.tcl $(call top_inputs,$(1)),\
+  build/$(1)/4_spares.odb $(call sdc,$(1)) flow/scripts/scan_stitch.tcl $(call top_inputs,$(1)),\
   build/$(1)/4_scan_stitch.odb,$(scan_$(1)))
 $(call stage,$(1),4_place,detail_place.tcl,\
   build/$(1)/4_scan_stitch.odb $(call sdc,$(1)) flow/scripts/detail_place.tcl \
@@ -97,12 +102,13 @@ $(call stage,$(1),timing_place,timing_place.tcl,\
   build/$(1)/4_place.odb $(call sdc,$(1)) flow/scripts/timing_place.tcl $(call top_inputs,$(1)),\
   build/$(1)/reports/timing_place.rpt,SIGNOFF_MODE=func)
 
-.PHONY: floorplan-$(1) scan-swap-$(1) pdn-$(1) global-place-$(1) scan-stitch-$(1) place-$(1) \
+.PHONY: floorplan-$(1) scan-swap-$(1) pdn-$(1) global-place-$(1) spares-$(1) scan-stitch-$(1) place-$(1) \
   timing-place-$(1) picture-$(1) check-floorplan-$(1) early-$(1) physical-$(1)
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-swap-$(1): build/$(1)/2_scan_swap.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 global-place-$(1): build/$(1)/4_global_place.odb
+spares-$(1): build/$(1)/4_spares.odb
 scan-stitch-$(1): build/$(1)/4_scan_stitch.odb
 place-$(1): build/$(1)/4_place.odb
 timing-place-$(1): build/$(1)/reports/timing_place.rpt

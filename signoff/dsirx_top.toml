@@ -102,3 +102,12 @@ scheme = "static"
 from = ["u_dcs_config.cfg_scramble_en"]
 to = ["u_trio*.cfg_scramble_en"]
 reason = "static DCS setting, changed only between bursts, taken into rclk by a synchroniser inside each partition"
+
+# PLANTED FAULTS
+# The status clear of releases 1.0 and 1.1, planted with no fuzz, so that a
+# later change to the status block stops the build instead of planting it
+# elsewhere.
+[[fault]]
+name = "old_clear"
+build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/old_clear.patch"
+fails = "bench"

@@ -24,8 +24,8 @@ SKEW_LINE = re.compile(r"^INFO skew ([\d.]+) words, trio (\d) earliest, trio (\d
                        r"checked, (\d+) words a trio", re.M)
 
 parser = argparse.ArgumentParser(description="Bench runs outside CI: the maximum-skew workload on RTL and netlists, "
-                                             "and the saturation of a status counter")
-parser.add_argument("run", choices=["maxskew", "saturation"])
+                                             "and a clear of a saturated status counter")
+parser.add_argument("run", choices=["maxskew", "saturation_clear"])
 parser.add_argument("--views", default="rtl,trio,top", help="comma-separated from: " + ", ".join(VIEWS))
 parser.add_argument("--seeds", type=int, default=12,
                     help="seeds 1 to N; 4 make every trio once the earliest and once the latest, 12 give every pair")
@@ -238,23 +238,25 @@ def maxskew():
     return not failed
 
 
-def saturation():
+def saturation_clear():
     problem, seconds = build("rtl")
     if problem:
         raise Miss(f"RTL build: {problem}")
-    problem, seconds, text = simulate("rtl", "saturation", ["+test=saturation", "+seed=1"], 1)
-    final = re.search(r"^INFO sts_crc_errors = (\w+) after (\d+) CRC errors", text, re.M)
-    lines = [f"Counter saturation, RTL at {commit()}: +test=saturation +seed=1",
+    problem, seconds, text = simulate("rtl", "saturation_clear", ["+test=saturation_clear", "+seed=1"], 1)
+    final = re.search(r"^INFO sts_header_errors = (\w+) before the clear, (\w+) at it", text, re.M)
+    lines = [f"Clear of a saturated counter, RTL at {commit()}: +test=saturation_clear +seed=1",
              f"result: {problem or 'pass'}, {seconds:.0f} s",
-             f"sts_crc_errors = 0x{final.group(1).upper()} after {final.group(2)} CRC errors" if final
-             else "no final count in the log"]
-    (ROOT / args.out / "saturation.txt").write_text("\n".join(lines) + "\n")
+             f"sts_header_errors = 0x{final.group(1).upper()} before the clear, 0x{final.group(2).upper()} at it"
+             if final else "no counts in the log"]
+    (ROOT / args.out / "saturation_clear.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return problem is None and final is not None
 
 
+RUNS = {"maxskew": maxskew, "saturation_clear": saturation_clear}
+
 try:
-    passed = maxskew() if args.run == "maxskew" else saturation()
+    passed = RUNS[args.run]()
 except Miss as error:
     print(f"FAIL {args.run}: {error}", flush=True)
     sys.exit(1)

@@ -242,7 +242,7 @@ foreach inst $partitions {
       }
     }
   }
-  set inputs [lsort -unique $inputs]
+  set inputs [lmap entry [lsort -unique -index 0 [lmap inst $inputs {list [$inst getName] $inst}]] {lindex $entry 1}]
   set x1 [microns [[$inst getBBox] xMin]]
   set x2 [microns [[$inst getBBox] xMax]]
   set input_height [expr {max(4 * $row, ceil([area_of $inputs] * 1.25 / 0.5 / ($x2 - $x1) / $row) * $row)}]

@@ -106,8 +106,13 @@ foreach inst [flops] {
     lappend read_side $inst
   }
 }
-set crossing [lsort -unique $crossing]
-set read_side [lsort -unique [lmap inst $read_side {expr {$inst in $crossing ? [continue] : $inst}}]]
+# Sorted by name: the object handles' text follows the heap addresses, so an
+# order taken from them changes from run to run.
+proc by_name {insts} {
+  return [lmap entry [lsort -unique -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {lindex $entry 1}]
+}
+set crossing [by_name $crossing]
+set read_side [by_name [lmap inst $read_side {expr {$inst in $crossing ? [continue] : $inst}}]]
 puts "Crossing flops: [llength $crossing], read-side flops: [llength $read_side]"
 if {[llength $crossing] == 0 || [llength $read_side] == 0} {
   error "the partition's crossings or read side were not found"

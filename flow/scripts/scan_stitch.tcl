@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-open_stage $build/4_global_place.odb
+open_stage $build/4_spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,0 +1,43 @@
+# Formal proof of the status block at a status clear, every input free. The
+# goal fails unless the proof and the covers both end PASS. An undecided
+# result, a time-out or an error fails it, as does a task that left no status.
+FORMAL_OUT := build/formal
+FORMAL_JOBS ?= 2
+FORMAL_STATUS := formal/dsirx_status_clear.sby
+
+.PHONY: formal-status formal-status-fault
+formal-status:
+	@rm -rf $(FORMAL_OUT)/status_prove $(FORMAL_OUT)/status_cover && mkdir -p $(FORMAL_OUT)
+	@start=$$SECONDS; \
+	sby -j $(FORMAL_JOBS) --prefix $(FORMAL_OUT)/status $(FORMAL_STATUS) prove cover > $(FORMAL_OUT)/status.log 2>&1; \
+	status=$$?; failed=0; \
+	grep -E "summary: +(engine_|reached cover)" $(FORMAL_OUT)/status.log; \
+	for task in prove cover; do \
+	  verdict=$$(cut -d ' ' -f 1 $(FORMAL_OUT)/status_$$task/status 2>/dev/null); \
+	  echo "formal-status: $$task $${verdict:-ERROR}"; \
+	  [ "$$verdict" = PASS ] || failed=1; \
+	done; \
+	echo "formal-status: $$((SECONDS - start)) s, log in $(FORMAL_OUT)/status.log"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# PLANTED FAULT
+# The same proof on the clear of release 1.1, which zeroes every counter and
+# sticky bit at its edge. The goal succeeds only if the proof fails, and
+# exactly on the seven assertions of a clearing edge. The fault task reads its
+# RTL from build/formal/fault, so FORMAL_OUT is fixed.
+FORMAL_STATUS_FAULT := tests/faults/bench/old_clear.patch
+
+formal-status-fault:
+	@rm -rf $(FORMAL_OUT)/fault $(FORMAL_OUT)/status_fault && mkdir -p $(FORMAL_OUT)/fault/rtl/top
+	@cp rtl/top/dsirx_status.sv $(FORMAL_OUT)/fault/rtl/top/
+	@patch -p1 -d $(FORMAL_OUT)/fault --batch --forward --fuzz=0 --no-backup-if-mismatch < $(FORMAL_STATUS_FAULT) \
+	  || { echo "formal-status-fault: $(FORMAL_STATUS_FAULT) does not apply"; exit 1; }
+	@sby --prefix $(FORMAL_OUT)/status $(FORMAL_STATUS) fault > $(FORMAL_OUT)/status_fault.log 2>&1; \
+	status=$$?; \
+	verdict=$$(cut -d ' ' -f 1 $(FORMAL_OUT)/status_fault/status 2>/dev/null); \
+	failed=$$(grep -o "failed assertion [^ ]*" $(FORMAL_OUT)/status_fault/FAIL 2>/dev/null \
+	  | sed 's/^failed assertion dsirx_status_clear\.//' | sort -u); \
+	echo "$$failed" | sed '/^$$/d; s/^/formal-status-fault: failed /'; \
+	echo "formal-status-fault: fault $${verdict:-ERROR}, expected FAIL"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = FAIL ] \
+	  && [ $$(echo "$$failed" | grep -c '_at_clear$$') -eq 7 ] && ! echo "$$failed" | grep -qv '_at_clear$$'
