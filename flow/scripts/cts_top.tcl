@@ -208,7 +208,11 @@ foreach inst [$block getInsts] {
 # faster and the wires are not, and the last leaf's input saw 287 ps of slew.
 # The loads of a tree net are grouped within TREE_REACH, and each group
 # farther than that from the buffer is driven through repeaters at most
-# TREE_REACH apart, the last at the group's centre.
+# TREE_REACH apart, the last at the group's centre. A tree net can also
+# drive a lone register straight from the H-tree: in run t15 one drove
+# a register 226 um away beside its leaves, the whole net then ran 227 ps
+# late at SS, and the balance moved every unit after it. Any net of the tree
+# that drives a buffer counts, whatever else it drives.
 set reach [expr {round($::env(TREE_REACH) * $dbu)}]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -219,7 +223,7 @@ foreach inst [$block getInsts] {
   set buffers [lmap iterm $loads {
     expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
   }]
-  if {[llength $loads] < 2 || [llength $buffers] != [llength $loads] || [spread_of $loads] <= $reach} {
+  if {[llength $loads] < 2 || [llength $buffers] == 0 || [spread_of $loads] <= $reach} {
     continue
   }
   set box [[$inst findITerm Y] getBBox]
