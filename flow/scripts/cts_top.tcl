@@ -123,6 +123,40 @@ dict for {group members} $port_registers {
   }
 }
 
+# LONE REGISTERS
+# An ungated register with fewer than three others of the register tree
+# within LEAF_DIAMETER gets a port leaf too. The tree builder hangs such a
+# register wherever its clustering ends: in run t15 with the repeated tree
+# nets, the deskew register above partition 3 hung 205 um from its level-3
+# buffer behind three repeaters and came 160 ps after the mean at SS, and the
+# balance on the global routes can only move the other units after it.
+set tree_registers {}
+foreach iterm [$core_clk getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend tree_registers [list [$inst getName] $iterm {*}[centre_of $iterm]]
+  }
+}
+set diameter [expr {round($::env(LEAF_DIAMETER) * $dbu)}]
+set lone {}
+foreach entry [lsort -index 0 $tree_registers] {
+  lassign $entry name iterm x y
+  set neighbours -1
+  foreach other $tree_registers {
+    if {abs([lindex $other 2] - $x) + abs([lindex $other 3] - $y) <= $diameter} {
+      incr neighbours
+    }
+  }
+  if {$neighbours < 3} {
+    lappend lone $iterm
+    puts "Lone register $name: $neighbours neighbours"
+  }
+}
+foreach iterm $lone {
+  $iterm disconnect
+}
+
 # FRONT-END CLOCKS
 # Each rclk runs from its south pin straight up into its partition, with one
 # buffer in the port band so that the port drives a single cell.
@@ -256,6 +290,37 @@ foreach inst [$block getInsts] {
   }
   puts "Tree net [$output getName]: [llength $loads] buffers over [format %.1f [expr {[spread_of $loads] / double($dbu)}]] um, $index far groups through $repeaters repeaters"
 }
+# REGISTERS ON TREE NETS
+# A register that the builder hangs straight on a net of the H-tree shares
+# its driver with whole branches, so the balance on the global routes can't
+# delay it alone: in run t15 one such register stayed 70 ps before the
+# window at SS through every round. Each gets a leaf buffer of its own.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  set buffers [lmap iterm $loads {
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_leaf
+    set net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    add_buffer $name $buffer {*}[centre_of $iterm] $output $net
+    puts "Register [[$iterm getInst] getName] on tree net [$output getName]: leaf $name"
+  }
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -373,13 +438,17 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # SRAM BALANCE
+# The SRAMs and the port branches are brought only to EARLY_TARGET before the
+# registers' mean. The placement estimate misses their long trunks: in run
+# t15 both came 40 to 60 ps after the register leaves on the global routes,
+# where the balance can add delay to a unit but never take it away.
 for {set round 0} {$round < 24} {incr round} {
   set register_mean [mean_clock_arrival core_clk SS]
   set srams [lmap iterm $sram_pins {arrival_ps [[$iterm getInst] getName]/clk}]
   set offset [expr {[tcl::mathop::+ {*}$srams] / double([llength $srams]) - $register_mean}]
   puts [format "SRAM round %d: registers %.1f ps, SRAMs %.1f to %.1f ps, offset %.1f ps" $round $register_mean \
     [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] $offset]
-  if {$offset > -15.0} {
+  if {$offset > $::env(EARLY_TARGET)} {
     break
   }
   delay_ahead_of core_clk_sram_root_buffer core_clk_sram_delay_$round -2.0
@@ -406,73 +475,89 @@ dict for {group members} $sram_groups {
 # LEAF_FANOUT registers within LEAF_DIAMETER, and neighbouring leaves within
 # 60 um into branches. A root buffer under the core_clk pin drives a buffer
 # at each branch's centre, which drives its leaves. Delay buffers ahead of
-# each branch buffer then bring it to the registers' mean arrival.
-set leaves [group_by_x [concat {*}[dict values $port_registers]]]
-set branches {}
-set branch {}
-foreach leaf $leaves {
-  if {[llength $branch] > 0 &&
-      [lindex [centroid_of $leaf] 0] - [lindex [centroid_of [lindex $branch 0]] 0] > round(60.0 * $dbu)} {
-    lappend branches $branch
-    set branch {}
+# each branch buffer then bring it to the registers' mean arrival. The lone
+# registers take the same scheme from a root buffer of their own, so that
+# their far branches don't load the port branches' root.
+proc branches_of {iterms} {
+  global dbu
+  set branches {}
+  set branch {}
+  foreach leaf [group_by_x $iterms] {
+    if {[llength $branch] > 0 &&
+        [lindex [centroid_of $leaf] 0] - [lindex [centroid_of [lindex $branch 0]] 0] > round(60.0 * $dbu)} {
+      lappend branches $branch
+      set branch {}
+    }
+    lappend branch $leaf
   }
-  lappend branch $leaf
+  lappend branches $branch
+  return $branches
 }
-lappend branches $branch
 
-set port_root [odb::dbNet_create $block core_clk_port_root]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-add_buffer core_clk_port_root_buffer $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-  [expr {[$pin_box yMin] - round(4.0 * $dbu)}] $core_clk $port_root
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$pin_box yMin] - round(4.0 * $dbu)}]
-set index 0
-foreach branch $branches {
-  # Far branches are reached through repeaters at most 60 um apart.
-  lassign [centroid_of [concat {*}$branch]] branch_x branch_y
-  set distance [expr {abs($branch_x - $root_x) + abs($branch_y - $root_y)}]
-  set stages [expr {int(ceil($distance / (60.0 * $dbu)))}]
-  set feed $port_root
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set net [odb::dbNet_create $block core_clk_port_branch_${index}_repeater_${stage}_net]
-    add_buffer core_clk_port_branch_${index}_repeater_$stage $buffer \
-      [expr {$root_x + ($branch_x - $root_x) * $stage / $stages}] \
-      [expr {$root_y + ($branch_y - $root_y) * $stage / $stages}] $feed $net
-    set feed $net
-  }
-  set branch_net [odb::dbNet_create $block core_clk_port_branch_$index]
-  add_buffer core_clk_port_branch_${index}_buffer $buffer $branch_x $branch_y $feed $branch_net
-  set leaf_index 0
-  foreach leaf $branch {
-    set leaf_net [odb::dbNet_create $block core_clk_port_branch_${index}_leaf_$leaf_index]
-    add_buffer core_clk_port_branch_${index}_leaf_${leaf_index}_buffer $buffer {*}[centroid_of $leaf] \
-      $branch_net $leaf_net
-    foreach iterm $leaf {
-      $iterm connect $leaf_net
+set families [list port [concat {*}[dict values $port_registers]]]
+if {[llength $lone] > 0} {
+  lappend families lone $lone
+}
+set family_branches {}
+foreach {family registers} $families {
+  set branches [branches_of $registers]
+  dict set family_branches $family $branches
+  set family_root [odb::dbNet_create $block core_clk_${family}_root]
+  add_buffer core_clk_${family}_root_buffer $buffer $root_x $root_y $core_clk $family_root
+  set index 0
+  foreach branch $branches {
+    # Far branches are reached through repeaters at most 60 um apart.
+    lassign [centroid_of [concat {*}$branch]] branch_x branch_y
+    set distance [expr {abs($branch_x - $root_x) + abs($branch_y - $root_y)}]
+    set stages [expr {int(ceil($distance / (60.0 * $dbu)))}]
+    set feed $family_root
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      set net [odb::dbNet_create $block core_clk_${family}_branch_${index}_repeater_${stage}_net]
+      add_buffer core_clk_${family}_branch_${index}_repeater_$stage $buffer \
+        [expr {$root_x + ($branch_x - $root_x) * $stage / $stages}] \
+        [expr {$root_y + ($branch_y - $root_y) * $stage / $stages}] $feed $net
+      set feed $net
     }
-    incr leaf_index
+    set branch_net [odb::dbNet_create $block core_clk_${family}_branch_$index]
+    add_buffer core_clk_${family}_branch_${index}_buffer $buffer $branch_x $branch_y $feed $branch_net
+    set leaf_index 0
+    foreach leaf $branch {
+      set leaf_net [odb::dbNet_create $block core_clk_${family}_branch_${index}_leaf_$leaf_index]
+      add_buffer core_clk_${family}_branch_${index}_leaf_${leaf_index}_buffer $buffer {*}[centroid_of $leaf] \
+        $branch_net $leaf_net
+      foreach iterm $leaf {
+        $iterm connect $leaf_net
+      }
+      incr leaf_index
+    }
+    puts "[string totitle $family] branch $index: [llength [concat {*}$branch]] registers in [llength $branch] leaves"
+    incr index
   }
-  puts "Port branch $index: [llength [concat {*}$branch]] registers in [llength $branch] leaves"
-  incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-set index 0
-foreach branch $branches {
-  set own_pins [concat {*}$branch]
-  for {set round 0} {$round < 12} {incr round} {
-    set register_mean [mean_clock_arrival core_clk SS]
-    set own [lmap iterm $own_pins {arrival_ps [[$iterm getInst] getName]/CLK}]
-    set offset [expr {[tcl::mathop::+ {*}$own] / double([llength $own]) - $register_mean}]
-    puts [format "Port branch %d round %d: registers %.1f ps, branch %.1f to %.1f ps, offset %.1f ps" $index $round \
-      $register_mean [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $offset]
-    if {$offset > -8.0} {
-      break
+dict for {family branches} $family_branches {
+  set index 0
+  foreach branch $branches {
+    set own_pins [concat {*}$branch]
+    for {set round 0} {$round < 12} {incr round} {
+      set register_mean [mean_clock_arrival core_clk SS]
+      set own [lmap iterm $own_pins {arrival_ps [[$iterm getInst] getName]/CLK}]
+      set offset [expr {[tcl::mathop::+ {*}$own] / double([llength $own]) - $register_mean}]
+      puts [format "%s branch %d round %d: registers %.1f ps, branch %.1f to %.1f ps, offset %.1f ps" \
+        [string totitle $family] $index $round $register_mean [tcl::mathfunc::min {*}$own] \
+        [tcl::mathfunc::max {*}$own] $offset]
+      if {$offset > $::env(EARLY_TARGET)} {
+        break
+      }
+      delay_ahead_of core_clk_${family}_branch_${index}_buffer core_clk_${family}_branch_${index}_delay_$round 2.0
     }
-    delay_ahead_of core_clk_port_branch_${index}_buffer core_clk_port_branch_${index}_delay_$round 2.0
+    incr index
   }
-  incr index
 }
 report_clocks 5_tree
 report_checks -to [get_pins u_trio0/eb_rd_en] -format full_clock_expanded -digits 1 > $build/reports/trunk_5_tree.rpt
