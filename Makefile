@@ -92,7 +92,7 @@ signoff-checks: signoff-dsirx_top
 # line left out), and the global routes as their guide file.
 DIGEST_LEVELS = dsirx_trio dsirx_top
 DIGEST_STAGES = 2_floorplan 2_scan_swap 3_pdn 4_global_place 4_spares 4_scan_stitch 4_place 5_cts 5_balance 5_grt \
-  6_route 6_final
+  6_route 6_eco 6_final
 DIGEST_JOBS ?= 4
 
 .PHONY: digests

@@ -29,10 +29,12 @@ spares_dsirx_trio = SPARE_PITCH=10 SPARE_FLOP_REACH=10 SPARE_FLOP_NEIGHBOURS=4
 spares_dsirx_top = SPARE_PITCH=18 SPARE_FLOP_REACH=10 SPARE_FLOP_NEIGHBOURS=4
 cts_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5
 grt_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=20
+eco_dsirx_trio = CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
 final_dsirx_trio = CORNERS='SS FF'
 cts_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=5 LEAF_DIAMETER=20 LEAF_FANOUT=10 TREE_REACH=80 EARLY_TARGET=-50
 balance_dsirx_top = CORNERS='SS FF' LAYER_ADJUSTMENT=0.25 CLOCK_WINDOW=40 CLOCK_DELAY_STEP=17 CLOCK_DELAY_STEP_FF=10
 grt_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=15 LAYER_ADJUSTMENT=0.25 SLEW_MARGIN=50
+eco_dsirx_top = CORNERS='SS FF' SETUP_MARGIN=5 HOLD_MARGIN=15 LAYER_ADJUSTMENT=0.25
 final_dsirx_top = CORNERS='SS FF'
 
 # INPUTS
@@ -174,8 +176,11 @@ $(call stage,$(1),5_grt,global_route.tcl,\
 $(call stage,$(1),6_route,detail_route.tcl,\
   build/$(1)/5_grt.odb flow/scripts/detail_route.tcl $(call top_inputs,$(1)),\
   build/$(1)/6_route.odb,$(layers_$(1)))
+$(call stage,$(1),6_eco,eco_route.tcl,\
+  build/$(1)/6_route.odb $(call sdc,$(1)) flow/scripts/eco_route.tcl $(call top_inputs,$(1)),\
+  build/$(1)/6_eco.odb,$(layers_$(1)) $(eco_$(1)))
 $(call stage,$(1),6_final,final.tcl,\
-  build/$(1)/6_route.odb $(call sdc,$(1)) flow/scripts/final.tcl flow/scripts/check_supplies.tcl \
+  build/$(1)/6_eco.odb $(call sdc,$(1)) flow/scripts/final.tcl flow/scripts/check_supplies.tcl \
   $(call top_inputs,$(1)),\
   build/$(1)/6_final.odb,$(final_$(1)))
 
@@ -191,11 +196,12 @@ build/$(1)/reports/$(1)_routed.png: build/$(1)/6_final.gds flow/scripts/gds_pict
 	cd $(PHYSICAL_ROOT) && $(KLAYOUT) -zz -r flow/scripts/gds_picture.py -rd gds=build/$(1)/6_final.gds \
 	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$$@ > build/$(1)/logs/6_picture.log 2>&1
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) picture-routed-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) picture-routed-$(1)
 picture-routed-$(1): build/$(1)/reports/$(1)_routed.png
 cts-$(1): build/$(1)/5_cts.odb
 grt-$(1): build/$(1)/5_grt.odb
 route-$(1): build/$(1)/6_route.odb
+eco-$(1): build/$(1)/6_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 endef

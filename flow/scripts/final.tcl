@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # FILL
 # Every gap in the rows gets a filler of its neighbours' flavour, so that the
