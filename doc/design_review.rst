@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 who got only the requirements and the plan. Each finding below is a failing
 case worked through the plan, and the plan was changed as stated. A second
-reading of the plan added cases S1 to S4. The last column names the test or run
+reading of the plan added cases P1 to P4, and the review of the release 2.0
+plan added S1 to S5 (second table). The last column names the test or run
 that covers the case, or says that it does not exist yet.
 
 .. list-table::
@@ -114,7 +115,7 @@ that covers the case, or says that it does not exist yet.
      - medium
      - None needed: the skew and the band follow the parameter.
      - The bench derives skew and band from the parameter's default.
-   * - S1
+   * - P1
      - Resetting one trio drove an asynchronous reset edge into ``core_clk``
        logic that keeps running. ``eb_avail`` of that trio could go metastable
        and reach ``eb_rd_en`` of all four partitions.
@@ -123,7 +124,7 @@ that covers the case, or says that it does not exist yet.
        two-stage synchroniser, so assertion and release are both synchronous
        in the domain that keeps running.
      - Crossing check of sign-off (reset scheme) and bench run ``resets``.
-   * - S2
+   * - P2
      - A trio that missed its first sync word locked on the sync before header
        copy 2. Its headers matched, so reading started four words out of step
        and a wrong line was written.
@@ -131,7 +132,7 @@ that covers the case, or says that it does not exist yet.
      - The four words of every common read must have the same kind, and sync
        words the same type, or the burst is aborted before any payload is used.
      - Bench run ``sync`` (trio 2 locks on the second sync of the packet).
-   * - S3
+   * - P3
      - With ``rst_core_n`` released between one trio's burst start and the
        others', a short burst was stored by three trios only and paired with the
        next burst of the fourth.
@@ -139,10 +140,75 @@ that covers the case, or says that it does not exist yet.
      - The wait timer runs from the first burst-start head, and on expiry every
        waiting burst start is discarded with its burst.
      - Bench run ``shortburst``.
-   * - S4
+   * - P4
      - The top's IR-drop check had no current for the four partitions, since a
        timing model carries no power.
      - medium
      - The top's sign-off takes each partition's power from the partition's
        own sign-off run, which is the default for a hardened block.
      - Top ``ir`` check of sign-off. Not run yet: it needs the routed levels.
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (spare cells at both levels, with release 1.2's
+status clear in the RTL) was read by one reviewer who had no part in it,
+against the requirements, the specification, the run records and the
+sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare registers on no scan chain fail the floorplan and scan check,
+       which allows only reset synchronisers off chain, and a plain flip-flop
+       used later by a metal-only change can never join a chain.
+     - high
+     - Spare registers are the level's SDFHx1 with D tied, stitched by
+       location on their own clock's chains.
+     - ``check-floorplan`` (run t19) and the own scan shift check (runs t19
+       and t20) at both levels, with the spare registers in the chains.
+   * - S2
+     - Groups placed before global placement with a movable status are pulled
+       together by their tie nets, so the spread is lost.
+     - high
+     - Groups are placed after global placement on a fixed pattern, legalised
+       once and held fixed (``FIRM``) through every later placement.
+     - Own check ``spares`` on the final database of each level: count, mix
+       and spread (runs t19 and t20).
+   * - S3
+     - Spare registers in register-free rows need leaves of their own on long
+       branches, against the flat skew and partition clock pin slew margins,
+       and the frozen tree of a later ECO can't be rebalanced.
+     - high
+     - A spare register is placed only where at least four registers of the
+       level's ungated functional clock lie within 10 um, and groups elsewhere
+       carry gates only. The clock figures count the spare registers.
+     - Sign-off ``clocks`` and the own clock check at both levels with the
+       spares in (runs t19 and t20). Experiment d1 showed the case: a spare
+       beside a lone register made a late leaf that set the whole top's
+       clock balance.
+   * - S4
+     - A stage that adds, removes and legalises cells ahead of fill is not
+       metal-only, so a later change would show hundreds of changes against
+       the base.
+     - high
+     - The base's final database, fill included, is saved and rebuilt the
+       same. A spare-rewiring stage belongs to the metal-only change.
+     - Stage digests of two clean builds, ``6_final`` included (t19 and t20,
+       ``runs/digests_t19.txt``).
+   * - S5
+     - Sign-off judges constant outputs and unread inputs only at the
+       design's ports, so an entry that names the spares matches no finding
+       and fails as unused.
+     - medium
+     - No sign-off entry is written for the spares ahead of time, only where a
+       check reports them.
+     - Sign-off at both levels (t19): no check reported the spares, and no
+       entry names them.

@@ -543,18 +543,19 @@ tolerated skew is then 36 words and the deskew error is raised beyond 44 words.
      - 2,871
    * - ``dsirx_top``, own logic
      - 13,000
-     - 7,399 (8,492 with buffers and ties)
+     - 7,402 (8,489 with buffers and ties)
      - 1,137 um2
      - 1,503
    * - all levels, SRAMs aside
      - 93,000
-     - 51,983
+     - 51,986
      - \-
      - \-
 
 The planned sizes were estimates. The design holds every function of the plan at
 these sizes, so the sizes above replace them. The counts are sign-off's, from
-the synthesised netlists of commit 07c2325.
+the synthesised netlists of release 2.0 (run t19). The spare cells are added
+in layout and are not in them: 213 in each partition and 634 at the top.
 
 Floorplan
 ---------
@@ -637,12 +638,27 @@ so that no branch carries its delay in a long wire: the fast corner shortens
 cell delay by about 40% but leaves the wires as they are, and such branches
 stood 52 ps after the mean at FF against 25 ps at SS.
 
+The builder also hangs single registers straight on nets of its H-tree.
+Every tree net that drives a buffer is repeated in this way, whatever else it
+drives, and a register on such a net gets a leaf buffer of its own, so that
+the balance can delay it alone. A register with fewer than three others
+within 20 um is taken off the tree. In run t15 the deskew registers above the
+partitions and the CRC error flag stood 100 to 200 um from the nearest
+registers, and the builder hung them on the H-tree behind long wires, 160 to
+230 ps after the mean at SS.
+
 The ungated registers on the ``lb_*``, ``cfg_*`` and ``sts_*`` ports are taken
 off that tree. They get leaves of their own beside their pins, on branches
 that are delayed to the registers' mean arrival, because the port budgets
-count from that mean and allow a register 50 ps from it. The SRAMs hang on an
-H-tree of their own along the SRAM row, and the partitions on a symmetric
-trunk, both brought to the same mean.
+count from that mean and allow a register 50 ps from it. The lone registers
+get the same kind of branches from a root buffer of their own, so that their
+far branches don't load the port branches' root. The SRAMs hang on an H-tree
+of their own along the SRAM row, and the partitions on a symmetric trunk.
+The partitions are brought to the registers' mean, while the SRAMs and the
+port and lone branches are brought only to 50 ps before it
+(``EARLY_TARGET``): the placement estimate misses their long trunks, and in
+run t15 they came 40 to 60 ps after the register leaves on the global
+routes, where the balance can add delay to a unit but never take it away.
 
 The placement estimate that the tree is built on misses its long wires, so the
 tree is balanced again on the global routes, where the arrivals track the
@@ -683,6 +699,15 @@ slower once they are routed, so the flat skew keeps 10.6 ps of its limit.
 Run t12 of release 1.1 showed 73.2 ps, but its tree was cut in an order taken
 from object handles, which changed from run to run. With ECO 1 the figures
 are 436.0 ps, 89.0 ps (SS) and 57.3 ps (FF).
+
+In run t19 (release 2.0, with the spare registers and the lone-register
+branches) the balance brought the units into 406.2 to 500.1 ps at SS.
+Flat, every ``core_clk`` flip-flop and SRAM clock pin arrived within
+497.0 ps of the top pin and within 67.3 ps of each other at SS (32.3 ps at
+FF), the port registers within 39.8 ps of the mean, and the worst register
+clock pin slew of the top was 15.0 ps at TT. The insertion is 61 ps later
+than in t14, because the balance now brings the register tree and the
+partitions up to the SRAMs and the port branches.
 
 Power grid
 ----------
@@ -725,11 +750,20 @@ that 150 ps remain after the 30 ps uncertainty and about 35 ps of setup, and
 the ``eb_*`` and ``sts_*`` outputs have 820 ps of output delay, which leaves
 150 ps after the uncertainty. Both count from the mean ``core_clk`` arrival.
 
+Setup and hold are repaired after the tree and again on the global routes,
+with margins of 5 to 15 ps. The detailed route still moves hold by 5 to
+20 ps at FF, so a post-route stage (``6_eco``) extracts the routed database
+and, where any endpoint fails at SS or FF, repairs it by buffering and
+sizing alone. It legalises the new cells with every other cell locked and
+reroutes only the nets whose pins changed. A database without misses passes
+through unchanged.
+
 Design for test
 ---------------
 
 Plain flip-flops are swapped for scan flip-flops (SDFHx1, same threshold
-voltage) after the floorplan and stitched by location after global placement.
+voltage) after the floorplan and stitched by location after global placement,
+together with the spare registers (section Spare cells).
 SDFHx1 has only QN, so chains invert. The reset synchronisers are the only
 non-scan flip-flops. Each clock domain has its own chains of at most about 800
 flip-flops, and no chain ends on a synchroniser's first stage.
@@ -754,17 +788,139 @@ flip-flops, and no chain ends on a synchroniser's first stage.
      - ``core_clk``
      - about 512
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare groups, so that a later fix can be
+made in metal alone. Every group can build any two-input function, an
+inverter or buffer chain, a 2:1 multiplexer, an XOR and one register. All its
+cells are LVT, the flavour of the level's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``NAND2x1``
+     - 2
+     - low
+   * - ``NOR2x1``
+     - 2
+     - high
+   * - ``INVx2``
+     - 2
+     - low
+   * - ``BUFx4``
+     - 1
+     - low
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - low, high
+   * - ``XOR2x1``
+     - 1
+     - low
+   * - ``SDFHx1`` (D tied low)
+     - 1, where the group lies among registers of the level's own clock
+     - \-
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each, the group's tie pair
+     - \-
+
+The spare stage (``4_spares``) runs after global placement. Pattern points
+stand in staggered rows ``SPARE_PITCH`` apart, with points 2 x ``SPARE_PITCH``
+apart along a row and every other row shifted by half of that. Every point of
+the core then lies within ``SPARE_PITCH`` (Manhattan) of a point, and points
+past the core edge come back onto it. A group takes two rows (gates below,
+ties, complex gates and the register above) at the nearest free spot to its
+point, off taps, macros and fences. A point under a macro moves up to one
+pitch, which puts groups into the SRAM pin channels at the top, and is
+dropped where that spot lies within half a pitch of an earlier group. Groups
+are named ``spare_gNNN_*`` in pattern order and handled in name order. They
+are placed on legal sites once and stay fixed (``FIRM``) through every later
+placement, and their gates and ties are marked do-not-touch after supply
+connection, so that repair never sizes or removes them. Outputs are left
+open.
+
+A group gets its register only where at least four registers of the level's
+ungated functional clock (``rclk`` in the partition, the ``core_clk`` register
+tree at the top) lie within 10 um, so that the register joins an existing
+leaf. The top's registers on the ``lb_*``, ``cfg_*`` and ``sts_*`` ports do
+not count, because they get leaves of their own. A spare register is a scan
+flip-flop, stitched by location into its clock's chains with the rest, and
+it takes the scan enable net of its nearest scan flip-flop. Using it later
+rewires D and its load only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spread limit
+     - ``SPARE_PITCH``
+     - count limit
+   * - ``dsirx_trio``
+     - 15 um
+     - 10 um
+     - 1% of its placed cells
+   * - ``dsirx_top``
+     - 25 um
+     - 18 um
+     - 2% of its own placed cells
+
+The pitch is the spread limit less room for the core edges, the fences and
+the SRAM channels, where a group can't stand on its point. The outline stays
+the one that the functional netlist gives at 58% and 52%, and the spares sit
+in its whitespace. The own check ``spares`` measures count, mix and spread on
+the final database of each level and reports utilisation with and without
+them. Spread is the Manhattan distance from a standard cell's centre to the
+nearest group's gates, the largest over the level's cells. Fill, taps and
+macros are not counted as placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells (registers)
+     - share of placed cells
+     - spread
+     - utilisation with, without spares
+   * - ``dsirx_trio``
+     - 20
+     - 213 (13)
+     - 1.67% of 12,754
+     - 13.6 um
+     - 70.4%, 69.5%
+   * - ``dsirx_top``
+     - 62
+     - 634 (14)
+     - 4.91% of 12,913
+     - 22.8 um
+     - 53.9%, 53.7%
+
+Figures from run t19, on the final databases. At the top the farthest cell
+from a group is a port buffer by the north edge, 20 um from the
+west end. Each partition instance carries its own 213 spare cells, so the
+block holds 1,486 in all.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8b23586``. The bench passed every run at both
-levels on it, with 99.8% line and 99.7% branch coverage at the top and full
-coverage of the partition, and the partition's first whole sign-off called for
-no RTL change. From here on an RTL change needs its reason from a report, a
-review or a failing test.
+The RTL of release 2.0 is frozen at commit ``48717bb``, which takes release
+1.2's status clear (interface specification, Status clear) into
+``dsirx_status``. The bench passes every run at both levels on it, and
+``make formal-status`` proves the clear rule. Releases up to 1.2 were built
+from the RTL frozen at commit ``8b23586``. From here on an RTL change needs
+its reason from a report, a review or a failing test.
 
 ECO 1
 -----
+
+This section records release 1.2. From release 2.0 the change is part of the
+RTL, and its configuration and patches are no longer in the repository.
+Release 1.2 is rebuilt from tag ``v1.2`` (README, Releases). The ECO stage's
+scripts (``flow/scripts/eco_cones.py`` and ``flow/scripts/eco_top.tcl``) stay
+in ``flow/scripts``.
 
 ECO 1 is the first change after release 1.1. A status clear now keeps the
 events that are counted at its own edge, where release 1.1 lost them. The

@@ -157,11 +157,12 @@ Only header errors, deskew errors and overflows can meet a clearing edge. A
 clear acts four edges after the read that closes its packet, and the lines
 written, dropped and lost and the CRC errors of the packets around it are
 counted at least eight reads away. ``sts_lines_dropped`` never counts two
-events in one cycle. Both statements were shown by a formal run on the merge,
+events in one cycle. Both statements come from a formal run on the merge,
 unpack, line-buffer writer, payload CRC and DCS blocks with the partition
 inputs free, which is not kept in the repository, so the double count of
-``sts_lines_dropped`` at a clearing edge has no bench case. The RTL loads the
-2-bit increment at a clear.
+``sts_lines_dropped`` at a clearing edge has no bench case. The rule itself,
+that count included, is proved on ``dsirx_status`` by ``make formal-status``
+(Formal proof of the status clear, below).
 
 A counter at 0xFFFF that counts at the clearing edge needs 65,535 bursts, so
 it is shown by ``make saturation-clear`` outside CI (see Runs outside CI).
@@ -202,12 +203,52 @@ Its three survivors were:
 - ``word_last`` of the payload CRC held high in the top's connections, where
   only the verdict of a packet's last word is used.
 
+Formal proof of the status clear
+--------------------------------
+
+``make formal-status`` proves the clear rule on ``dsirx_status`` alone with
+SymbiYosys, and CI runs it. Every input is free and the registers start from
+any value. Every state of the block can be reached from reset through its
+inputs, so the proof holds in every reachable state, including the double
+count of ``sts_lines_dropped`` at a clearing edge, which no bench case can
+reach. Each property compares the outputs after an edge with the inputs and
+outputs before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the edge
+     - after the edge
+   * - ``rst_n`` low, with or without a clear
+     - every counter zero, ``sts_overflow`` zero, ``sts_busy`` low
+   * - a clear with ``rst_n`` high
+     - each counter equals the events of that edge (0, 1 or 2), and
+       ``sts_overflow`` equals ``overflow_rise``
+   * - a clear with ``line_dropped`` and ``line_lost``
+     - ``sts_lines_dropped`` reads 2
+   * - no clear
+     - each counter adds its events and holds at 0xFFFF, and ``sts_overflow``
+       keeps its bits and takes the new ones
+
+ABC's PDR engine gives an unbounded proof of all 20 assertions (frame 2,
+0.14 s). Covers run on smtbmc with Yices to a depth of 4 and reach a count
+above 2 cleared with two drops, a saturated ``sts_lines_dropped`` cleared
+with two drops, a saturated ``sts_header_errors`` cleared with one event,
+saturation without a clear, reset over a clear and an overflow at the
+clearing edge. Each task has a 60 s limit, and the goal fails unless the
+proof and the covers both end PASS. ``make formal-status-fault`` runs the
+same proof on the clear of release 1.1 (``tests/faults/bench/old_clear.patch``)
+and passes only if exactly the seven assertions of a clearing edge fail,
+which they do. CI runs both.
+
 Results
 -------
 
 Figures from ``make ci-function`` (``signoff run`` of lock, design, bench,
-coverage and mutants at both levels, on 4 cores) on the sources of release
-2.0, with the status clear in the RTL and the cases above in the bench.
+coverage and mutants at both levels, on 4 cores) on the sources of commit
+``48717bb`` (the RTL and bench of release 2.0), with the status clear in the
+RTL and the cases above in the bench. The whole sign-off of run t19 gave the
+same coverage and mutant figures at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +536,9 @@ The project's own scripts (``checks/``) cover what ``signoff`` does not measure:
 a four-state Icarus run in which no control output is unknown after reset, a
 scan shift through every chain, the Gray bus delay and spread at SS and FF,
 clock insertion and skew flat across both levels, flat timing across the
-hierarchy with the read-enable loop, the SLVT share and each level's
-utilisation. ``make checks-selftest`` runs each on a planted fault and expects
-it to fail.
+hierarchy with the read-enable loop, the SLVT share, each level's
+utilisation, and the spare groups' count, mix, registers and spread.
+``make checks-selftest`` runs each on a planted fault and expects it to
+fail. The spare check fails on a database without spares (every ``spare_*``
+cell removed), on one group planted with a fault against each of its eight
+rules, and on a missing database.

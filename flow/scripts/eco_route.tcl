@@ -64,6 +64,9 @@ puts "ECO: $hold_misses hold and $setup_misses setup endpoints fail"
 # A routed database without misses is passed on as it is.
 if {$hold_misses == 0 && $setup_misses == 0} {
   file copy -force $build/6_route.odb $build/6_eco.odb
+  # The copy keeps the routed database's date, which would leave the stage
+  # out of date for make.
+  file mtime $build/6_eco.odb [clock seconds]
   puts "ECO: nothing to repair"
   exit
 }

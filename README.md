@@ -9,122 +9,151 @@ buffers, merges them into one 64-bit stream, checks the payload CRC, unpacks
 RGB888, RGB101010 and compressed lines into a line buffer of nine 256x64 SRAMs,
 and takes its configuration from DCS long writes in the stream.
 
-<img src="runs/dsirx_top_routed.png" alt="Top level with ECO 1, routed (run t14)" width="640">
+<img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t19)" width="640">
 
-**Status: signed off, release 1.2.** The shipped top is the frozen top's
-routed database with ECO 1 applied, in which a status clear keeps the events
-of its own edge (interface specification, Status clear). The frozen top is
-built by the scripts of commit `8f346ad` from the RTL frozen at `8b23586`,
-and the partition is unchanged. The figures below come from run t14, one
-`make signoff` on a clean clone of commit `1611de5` with an empty build
-folder, which is release 1.2. It exited with status 0 in 1 h 44 min: the
-partition gave SIGNOFF PASS with 27 checks, the frozen top SIGNOFF PASS with
-29 and the top with ECO 1 SIGNOFF PASS with 31, and all seven of the
-project's own checks passed on both tops. `signoff/pending` is empty. The
-thinnest margins are hold at FF (+4.1 ps at the top, +5.0 ps in the
-partition, +5.5 ps flat), the partition's clock pin slew (59.4 ps at TT
-against 60 ps), the flat `core_clk` skew (89.0 ps at SS against 100 ps) and
-the top's data pin slew (297.3 ps at SS against 320 ps).
+**Status: signed off, release 2.0.** Release 2.0 is the base revision that
+carries spare cells at both levels, so that a later fix can be made in metal
+alone, and release 1.2's status clear in its RTL (a clear keeps the events of
+its own edge, interface specification, Status clear). The RTL is frozen for
+2.0 at commit `48717bb`. The figures below come from run t19, one `make
+signoff` on a clean clone of commit `c17e24a` with an empty build folder,
+which is release 2.0. It exited with status 0 in 2 h 23 min, side by side with run t20: the
+partition gave SIGNOFF PASS with 27 checks and the top SIGNOFF PASS with 30,
+and all eight of the project's own checks passed. `signoff/pending` is empty. The
+thinnest margins are hold at FF (+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat),
+the partition's data pin slew (311.5 ps at SS against 320 ps) and the top's
+port register offset (39.8 ps at SS against 50 ps).
 
-Two clean builds of the frozen design, runs t13 and t14, gave the same
-databases stage by stage at both levels, compared as DEF and guides
-(`runs/digests_t14.txt`), and the same sign-off figures. The one exception is
-the partition's floorplan database, whose fence groups list their members in
-an order that changes from run to run; the scan swap that follows rebuilds
-them, and every later stage is the same. A database's own bytes also differ
-between runs in content that no design view shows, so `make digests` compares
-DEFs. Release 1.1's run t12 was one draw of an order that its clock tree
-script took from object handles, fixed in `8f346ad`; t12's figures are not
-the design's (`runs/runs.rst`, r1 and t13).
+Two clean builds of the release commit, runs t19 and t20, gave the same DEF
+and guides at every stage of both levels, the final database with fill
+included, with one exception (`runs/digests_t19.txt`). The top's placed
+database (`4_place`) differs in the orientation of one register
+(`u_line_buffer/u_reader/g_skid[1].entry[47]`, FN in t19 and N in t20): the
+placer's mirroring pass flipped 3,500 cells in one run and 3,499 in the
+other. The clock tree stage that follows legalises again, and from `5_cts`
+on both builds are the same. Running that pass on one thread, as pin access
+already is, is the likely fix and has not been tried. A database's own bytes
+differ between runs in content that no design view shows, so `make digests`
+compares DEFs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| per-trio throughput | 13.7 Gb/s | 13.716 Gb/s | bench `workload`, t14 |
-| partition setup and hold, SS and FF | met | +8.4 ps setup (SS), +5.0 ps hold (FF) | t14 (= t2) |
-| top setup and hold, SS and FF | met | +53.6 ps setup (SS), +4.1 ps hold (FF) | t14, with ECO 1 |
-| read-enable loop, flat, extracted | 1,000 ps | +266.1 ps (SS) | t14 |
-| front-end hold at SS, flat | met | +48.5 ps | t14 |
-| flat timing, both levels, SS and FF | met | setup +56.6 ps (SS), hold +5.5 ps (FF) | t14 |
-| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 250.9 ps, 55.1 ps | t14 |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 436.0 ps; 89.0 ps (SS), 57.3 ps (FF) | t14 |
-| Gray bus spread, SS and FF, each instance | 150 ps | 73.9 ps (SS), 38.6 ps (FF) | t14, `runs/dsirx_graybus.rpt` |
-| Gray bus launch to first stage | 700 ps | 229.6 ps (SS), 118.2 ps (FF) | t14, `runs/dsirx_graybus.rpt` |
-| SLVT share | at most 35% | 25.8% partition, 0.2% top, 20.9% all levels | t14 |
-| static IR drop, partition | 0.5% | 0.46% | t14 |
-| static IR drop, top | 2.5% | 2.24% | t14 |
-| DRC and LVS, both levels | clean | passed | t14 |
-| partition starting utilisation | 58% | 58.4% | t14 |
-| clock pin slew, TT | 60 ps | top 15.1 ps, partition 59.4 ps | t14 |
-| port register skew, top | 50 ps | 38.5 ps (SS), 7.5 ps (FF) | t14 |
-| data pin slew, top | 320 ps | 297.3 ps (SS) | t14 |
-| top starting utilisation | 52% | 52.2% | t14 |
-| die area, partition and top | 3,160 um2, 40,900 um2 | 3,131.8 um2, 40,480.6 um2 | t14 |
-| power, top with four partitions | | 81.0 mW | t14 |
-| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t14 netlists, patched RTL |
-| cells, all levels | 93,000 planned | 51,986 | t14 |
-| ECO 1 cells added | at most 784 (twice the estimate) | 392 (295 removed, none moved or resized) | t14 |
-| ECO 1 nets rerouted | at most 1,200 (twice the estimate) | 926 | t14 |
+| per-trio throughput | 13.7 Gb/s | 13.716 Gb/s | bench `workload`, t19 |
+| partition setup and hold, SS and FF | met | +8.4 ps setup (SS), +3.6 ps hold (FF) | t19 |
+| top setup and hold, SS and FF | met | +59.0 ps setup (SS), +6.3 ps hold (FF) | t19 |
+| read-enable loop, flat, extracted | 1,000 ps | +306.9 ps (SS) | t19 |
+| front-end hold at SS, flat | met | +48.9 ps | t19 |
+| flat timing, both levels, SS and FF | met | setup +48.5 ps (SS), hold +4.5 ps (FF) | t19 |
+| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 251.3 ps, 48.6 ps | t19 |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 497.0 ps; 67.3 ps (SS), 32.3 ps (FF) | t19 |
+| Gray bus spread, SS and FF, each instance | 150 ps | 81.6 ps (SS), 43.1 ps (FF) | t19, `runs/dsirx_graybus.rpt` |
+| Gray bus launch to first stage | 700 ps | 227.2 ps (SS), 114.6 ps (FF) | t19, `runs/dsirx_graybus.rpt` |
+| SLVT share | at most 35% | 25.2% partition, 0.3% top, 20.2% all levels | t19 |
+| static IR drop, partition | 0.5% | 0.43% | t19 |
+| static IR drop, top | 2.5% | 2.10% | t19 |
+| DRC and LVS, both levels | clean | passed | t19 |
+| partition starting utilisation | 58% | 58.4% | t19 |
+| clock pin slew, TT | 60 ps | top 15.0 ps, partition 42.3 ps | t19 |
+| port register skew, top | 50 ps | 39.8 ps (SS), 13.2 ps (FF) | t19 |
+| data pin slew, SS | 320 ps | top 249.0 ps, partition 311.5 ps | t19 |
+| top starting utilisation | 52% | 52.2% | t19 |
+| die area, partition and top | 3,160 um2, 40,900 um2 | 3,131.8 um2, 40,480.6 um2 | t19 |
+| spare cells, partition | at least 1% of placed cells | 213 in 20 groups (13 registers), 1.67% | t19 |
+| spare spread, partition | 15 um | 13.6 um | t19 |
+| spare cells, top | at least 2% of its own placed cells | 634 in 62 groups (14 registers), 4.91% | t19 |
+| spare spread, top | 25 um | 22.8 um | t19 |
+| final utilisation with and without spares | | partition 70.4% and 69.5%, top 53.9% and 53.7% | t19 |
+| power, top with four partitions | | 81.1 mW | t19 |
+| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t19 netlists |
+| cells, all levels | 93,000 planned | 51,986 (4 x 11,146 + 7,402 logic cells, spares aside) | t19 |
 
 Runs are described in `runs/runs.rst`, and each figure comes from the commit
 that the run table names. Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates. The verification figures are in
 `doc/verification.rst`. `runs/signoff.csv` holds the figures that the
-sign-off command recorded in run t14. The partition's layout is byte for
-byte that of runs t2, t8, t12 and t13.
+sign-off command recorded in run t19. The clock figures count the spare
+registers. The partition's worst clock pin slew was 59.4 ps in t14, on one
+gated leaf of the elastic buffer whose global route took an 11 um detour
+(87 um of wire for a 38 um span), so it was wire-bound, and a stronger leaf
+buffer gave only 52 ps. In t19's layout the worst leaf sees 42.3 ps, without
+a change to the partition's tree script. Splitting every wide gated leaf in
+two, tried on t14's placement, gave 36.4 ps but pushed 27 EB data pins over
+the 320 ps slew limit at SS, so it was not taken (`runs/runs.rst`, c1).
 
 Where a target has no sign-off check, the project's own scripts in `checks/`
 measure it: flat clock insertion and skew, Gray bus spread and delay, flat timing
-across the hierarchy, SLVT share, utilisation, a scan shift through every chain
-and a four-state run.
+across the hierarchy, SLVT share, utilisation, the spare groups' count, mix and
+spread, a scan shift through every chain and a four-state run.
 
-## ECO 1
+## Spare cells
 
-The frozen design's RTL, bench, model and scripts stay as they are, so `make`
-rebuilds the frozen databases. The change and its tests are patches in
-`eco/`, which `make eco1-sources` applies to a copy in `build/eco1/src`. The
-patched RTL is synthesised with the top's own configuration, and the ECO
-stage (`flow/scripts/eco_top.tcl`) copies the fan-in cones of the 84 status
-counter and sticky registers into a copy of the frozen top's routed database,
-sweeps the old cones, places the new cells with every frozen cell locked and
-removes the wires of only the nets whose pins changed. The flow's own
-detailed route, fill and GDS follow. `signoff/dsirx_top_eco1.toml` signs it
-off with the top's limits and a `[frozen]` table that keeps ports, pins, pin
-order, outline, clock tree and placement of the frozen routed database. The
-ECO's detailed route took 985 s in t14, against 1,307 s for the frozen top's
-whole detailed route in the same run. The specification's section on ECO 1
-gives the method and the estimate, and `runs/runs.rst` the runs.
+Both levels carry spare groups for later metal-only changes. Each group holds
+two NAND2, two NOR2, two inverters, a BUFx4, an AOI22, an OAI22 and an XOR2,
+all LVT, with their inputs on the group's own tie pair and their outputs
+open, and a scan register (SDFHx1, D tied) where at least four registers of
+the level's ungated functional clock lie within 10 um. The flow places the
+groups after global placement on a staggered pattern (stage `4_spares`,
+`flow/scripts/spares.tcl`), fixed, and stitches the spare registers into
+their clock's scan chains. The specification's section Spare cells gives the
+rules, and the own check `spares` measures them on the final databases.
+
+| level | groups | spare cells | spare registers | share of placed cells | spread | utilisation with, without spares |
+|---|---|---|---|---|---|---|
+| `dsirx_trio` | 20 | 213 | 13 | 1.67% of 12,754 (at least 1%) | 13.6 um (at most 15) | 70.4%, 69.5% |
+| `dsirx_top` | 62 | 634 | 14 | 4.91% of 12,913 (at least 2%) | 22.8 um (at most 25) | 53.9%, 53.7% |
+
+Figures from the own check `spares` on the final databases of run t19.
+Placed cells are the level's own cells with a signal pin, ties and spares
+included. Every group has the full mix, and every spare gate and tie is
+fixed and marked do-not-touch.
+
+<img src="runs/dsirx_trio_spares.png" alt="Partition with its spare groups (run t19)" width="480">
+<img src="runs/dsirx_top_spares.png" alt="Top with its spare groups (run t19)" width="640">
+
+## ECO 1 (release 1.2)
+
+Release 1.2 shipped the frozen top's routed database with ECO 1, a scripted
+functional ECO that copied the status block's new cones into the routed
+database (specification, ECO 1). Release 2.0 has the change in its RTL, so the
+ECO's configuration and patches are no longer in the repository. Release 1.2
+is rebuilt from its tag: `git checkout v1.2`, then `make -j2 signoff` and
+`make handoff` as its README says. The ECO stage's scripts
+(`flow/scripts/eco_cones.py`, `flow/scripts/eco_top.tcl`) stay for a later
+functional change.
 
 ## Releases
 
 | release | commit | sign-off run | verdict | open |
 |---|---|---|---|---|
+| 2.0 (tag `v2.0`) | `c17e24a` | t19 (t20 the same but one register's orientation at the top's `4_place`) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | the top's `4_place` differs by one register's orientation between two clean builds |
 | 1.2 (tag `v1.2`) | `1611de5` | t14 | SIGNOFF PASS on the partition, the frozen top and the top with ECO 1, every own check passed on both tops; release verdicts PASS on all three (`runs/release.txt`) | none |
 | 1.1 (tag `v1.1`) | `44f75ad` | t12 | SIGNOFF PASS at both levels, every own check passed; release verdicts PASS at both levels (`runs/release.txt`) | its hand-off check failed one SDC at FF by 3.3 ps; hand-off SDCs per corner from `f06da3d` |
 | 1.0 (tag `v1.0`) | `cf23e9a` | t8 | partition SIGNOFF PASS; top SIGNOFF FAIL; release verdicts in `runs/release.txt` | clock pin slew at TT on four registers of the top; two pending rows that no longer fail |
 
 Each release was built with `make signoff`, `make handoff` and `signoff run
 --release` on every configuration, from a clean checkout of its commit.
-Release 1.2 ships the top with ECO 1; its frozen top is signed off in the
-same run and is the database that ECO 1 starts from.
+Release 1.2 shipped the top with ECO 1; its frozen top was signed off in the
+same run and was the database that ECO 1 started from. Release 2.0's final
+databases, fill included, are the base that a metal-only change starts from.
 
 ## Hand-off views
 
-`make handoff` writes the views of the partition and of the top with ECO 1
-into `build/handoff` from the routed databases of run t14, and then runs
+`make handoff` writes the views of the partition and of the top into
+`build/handoff` from the final databases of run t19, and then runs
 `make handoff-check`. It rebuilds no database, so the views are those of the
 layout that sign-off read. `SHA256SUMS` lists every file.
 
 | view | `dsirx_trio` | `dsirx_top` | corners | run |
 |---|---|---|---|---|
-| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t14 |
-| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t14 |
-| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t14 |
-| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t14 |
-| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t14 |
-| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t14 |
-| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t14 |
+| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t19 |
+| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t19 |
+| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t19 |
+| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t19 |
+| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t19 |
+| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19 |
+| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19 |
 
 Each Liberty view is written by `write_timing_model` in a session that loads
 its own corner only, from the routed database and its extracted parasitics,
@@ -155,9 +184,8 @@ any message while the SDC is read, on a line that names a file or the
 environment, on any `check_setup` finding other than inputs and endpoints that
 a `set_max_delay` bounds, and on a worst setup or hold slack more than 1 ps
 from what the project SDC gives in the same kind of session. On the
-databases of run t14, with the top from ECO 1, every SDC passed, and each
-gave the project SDC's worst setup and hold slack exactly
-(`runs/release.txt`).
+databases of run t19 every SDC passed, and each gave the project SDC's worst
+setup and hold slack exactly (`runs/release.txt`).
 
 In scan shift mode, `scan_en` holds every clock gate's test enable high, and
 the kit's ICG view then passes no rising edge in OpenSTA. The registers behind
@@ -173,9 +201,9 @@ are counted apart. Sign-off times them.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and Murphi models of the deskew protocol |
 | `flow/` | constraints, synthesis settings and the physical stages |
-| `checks/` | the project's own checks (four-state, scan shift, Gray buses, clocks, flat timing, SLVT, utilisation) |
+| `checks/` | the project's own checks (four-state, scan shift, Gray buses, clocks, flat timing, SLVT, utilisation, spare cells) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `eco/` | ECO 1: patches of the status block, reference model and testbench, and their make rules |
+| `formal/` | the formal proof of the status clear |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | test cases and planted faults |
@@ -190,21 +218,19 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
 
     make test       the checks that CI runs
     make bench      the testbench at both levels under sign-off
+    make formal-status  the formal proof of the status clear (and formal-status-fault, its planted fault)
     make synth      synthesis of both levels
     make physical   floorplan to detailed placement of both levels
     make model      reference model self-test and Murphi models
-    make signoff    every level to GDS and ECO 1, sign-off of all three configurations and the own checks
-    make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the top with ECO 1
+    make signoff    every level to GDS, sign-off at both levels and the own checks
+    make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make handoff-check  each hand-off SDC read in a fresh session
-    make digests    the digest of every stage database, to compare a rebuild with runs/digests_t14.txt
-    make maxskew    the maximum-skew workload on the frozen RTL and netlists
-    make eco1-maxskew   the same on the patched RTL, the partition and the top with ECO 1
-    make saturation a status counter run to 0xFFFF on RTL
-    make eco1-saturation  a saturated counter at a clearing edge, on the patched RTL
+    make digests    the digest of every stage database, to compare a rebuild with runs/digests_t19.txt
+    make maxskew    the maximum-skew workload on the RTL and the routed netlists
+    make saturation-clear  a saturated counter at a clearing edge, on RTL
 
-The test command is `make test`, which took 15 min in a dry run of CI on a
-clean clone of `3e37f29` with an empty home folder. `make -j2 signoff THREADS=8
-SIGNOFF_CORES=8` took 1 h 44 min in run t14 and runs outside CI, as do the
-hand-off views and the long bench runs. `make signoff` fails unless the
-partition, the frozen top and the top with ECO 1 give SIGNOFF PASS and every
-own check passes on both tops.
+The test command is `make test`, which took 18 min in a dry run of CI on a
+clean clone of `c17e24a` with an empty home folder. `make -j2 signoff
+THREADS=8 SIGNOFF_CORES=8` took 2 h 23 min in run t19 and runs outside CI, as
+do the hand-off views and the long bench runs. `make signoff` fails unless
+both levels give SIGNOFF PASS and every own check passes.
