@@ -154,15 +154,16 @@ The bench samples the counter at the falling edges before, at and after the
      - the two counters reach 1,100, so that a stuck bit up to bit 10 is seen
 
 Only header errors, deskew errors and overflows can meet a clearing edge. A
-clear acts four edges after the read that closes its packet, and the lines
+clear acts four edges after the read that closes its DCS write, and the lines
 written, dropped and lost and the CRC errors of the packets around it are
-counted at least eight reads away. ``sts_lines_dropped`` never counts two
-events in one cycle. Both statements come from a formal run on the merge,
-unpack, line-buffer writer, payload CRC and DCS blocks with the partition
-inputs free, which is not kept in the repository, so the double count of
-``sts_lines_dropped`` at a clearing edge has no bench case. The rule itself,
-that count included, is proved on ``dsirx_status`` by ``make formal-status``
-(Formal proof of the status clear, below).
+counted at least six edges away from the clearing edge. ``sts_lines_dropped``
+never counts two events in one cycle. ``make formal-events`` proves both
+statements on the deskew, merge, payload CRC, DCS and line-buffer blocks with
+the partition read sides free (Formal proof of the events at a status clear,
+below), so the double count of ``sts_lines_dropped`` at a clearing edge has no
+bench case. The rule itself, that count included, is proved on
+``dsirx_status`` by ``make formal-status`` (Formal proof of the status clear,
+below).
 
 A counter at 0xFFFF that counts at the clearing edge needs 65,535 bursts, so
 it is shown by ``make saturation-clear`` outside CI (see Runs outside CI).
@@ -240,6 +241,96 @@ proof and the covers both end PASS. ``make formal-status-fault`` runs the
 same proof on the clear of release 1.1 (``tests/faults/bench/old_clear.patch``)
 and passes only if exactly the seven assertions of a clearing edge fail,
 which they do. CI runs both.
+
+Formal proof of the events at a status clear
+--------------------------------------------
+
+``make formal-events`` proves with SymbiYosys which events can reach
+``dsirx_status`` at a clearing edge. The harness
+(``formal/dsirx_status_events.sv``) connects ``dsirx_deskew``,
+``dsirx_merge``, ``dsirx_payload_crc``, ``dsirx_dcs_config`` and
+``dsirx_line_buffer`` as the top does, and the properties are stated on the
+signals that the top connects to the inputs of ``dsirx_status``. We assume
+the following:
+
+- the partition read sides (``eb_avail``, ``eb_data``, ``eb_tag``,
+  ``eb_fill``, ``eb_reset`` and ``eb_overflow`` of all four trios) are free
+  in every cycle, so any word stream, any gap between reads and any reset or
+  overflow of a trio is included;
+- the synchronised core reset is asserted in the first cycle and free after
+  it, and registers without a reset start from any value;
+- the reader's slot flags (``read_busy``) are free, which covers every use
+  of ``lb_ready``;
+- ``scan_en`` is 0, and a flop behind a clock gate loads at an edge only when
+  the gate's enable was set before it, which is what the ICGx1 cell does.
+  The script turns these flops (the merge's header copies and the DCS
+  parameter register) into enable flops (``formal/clock_gate_enable.v``) and
+  stops if a gated clock reaches any other pin;
+- the assertions inside the unpack, writer, reader and line buffer are left
+  out, because they rest on the bound on read gaps and on the reader, which
+  the bench supplies.
+
+Each property is checked in every cycle after the first. A read is a cycle
+with ``common_read`` high, and a marker is a word whose tag in trio 0 is not
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - statement
+   * - ``clear_four_edges``
+     - ``clear`` is high only four cycles after a read of a marker
+   * - ``clear_without_*``
+     - ``line_written``, ``line_dropped``, ``line_lost`` and ``crc_error``
+       are each low whenever ``clear`` is high
+   * - ``drops_apart``
+     - ``line_dropped`` and ``line_lost`` are never high together
+   * - ``*_before_clear``, ``*_after_clear``
+     - the distances below, in cycles between the event and ``clear``
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - at least this many edges before a clearing edge
+     - at least this many edges after it
+   * - ``line_written``
+     - 9
+     - 9
+   * - ``line_dropped``
+     - 9
+     - 8
+   * - ``line_lost``
+     - 11
+     - 6
+   * - ``crc_error``
+     - 8
+     - 9
+
+The distances follow from the pipeline. ``clear``, ``line_written`` and
+``line_dropped`` are high four cycles after the read that causes them,
+``crc_error`` five and ``line_lost`` two. A DCS write closes at least nine
+reads after the sync word that opens it (header copy, second sync, header
+copy, one payload word), and the header check of the next packet comes seven
+reads after the closing word at the earliest. A burst abort right after that
+check gives the nearest event, a lost line six edges after the clearing edge.
+
+ABC's PDR engine gives an unbounded proof of all 14 assertions on an AIGER
+model of 536 latches. It converged at frames 18 to 22 over our runs, in 3 s to
+4 s of PDR, and the task takes 5 s. Covers run on smtbmc with Yices to a depth
+of 26 cycles and reach every distance of the table exactly, and a header
+error, a deskew error and an overflow at a clearing edge, in 7 s. Each task
+has a 120 s limit, and the goal fails unless the proof and the covers both end
+PASS.
+
+``make formal-events-fault`` runs the same proof with the DCS write one edge
+early (``tests/faults/formal/early_clear.patch``) and passes only if exactly
+six assertions fail, which they do in 5 s: ``clear_four_edges``, the four
+distances before a clear and ``crc_after_clear``. The last shows the harm of
+the fault, because the early write takes the CRC verdict of the packet before
+and the packet's own CRC error is counted two edges after the clear. CI runs
+both goals.
 
 Results
 -------

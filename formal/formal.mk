@@ -41,3 +41,48 @@ formal-status-fault:
 	echo "formal-status-fault: fault $${verdict:-ERROR}, expected FAIL"; \
 	[ $$status -eq 0 ] && [ "$$verdict" = FAIL ] \
 	  && [ $$(echo "$$failed" | grep -c '_at_clear$$') -eq 7 ] && ! echo "$$failed" | grep -qv '_at_clear$$'
+
+# EVENTS AT A STATUS CLEAR
+# Proof on the deskew, merge, payload CRC, DCS and line-buffer blocks with the
+# partition read sides free. The goal fails unless the proof and the covers
+# both end PASS, and an undecided result, a time-out, an error or a missing
+# status fails it.
+FORMAL_EVENTS := formal/dsirx_status_events.sby
+
+.PHONY: formal-events formal-events-fault
+formal-events:
+	@rm -rf $(FORMAL_OUT)/events_prove $(FORMAL_OUT)/events_cover && mkdir -p $(FORMAL_OUT)
+	@start=$$SECONDS; \
+	sby -j $(FORMAL_JOBS) --prefix $(FORMAL_OUT)/events $(FORMAL_EVENTS) prove cover > $(FORMAL_OUT)/events.log 2>&1; \
+	status=$$?; failed=0; \
+	grep -E "summary: +engine_|Reached cover statement|Unreached cover statement" $(FORMAL_OUT)/events.log | sed "s/.*engine_0: ## *[0-9:]* *//"; \
+	for task in prove cover; do \
+	  verdict=$$(cut -d ' ' -f 1 $(FORMAL_OUT)/events_$$task/status 2>/dev/null); \
+	  echo "formal-events: $$task $${verdict:-ERROR}"; \
+	  [ "$$verdict" = PASS ] || failed=1; \
+	done; \
+	echo "formal-events: $$((SECONDS - start)) s, log in $(FORMAL_OUT)/events.log"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# PLANTED FAULT
+# The same proof with the DCS write, and so the status clear, one edge early.
+# The goal succeeds only if the proof fails on exactly the six assertions that
+# such a clear breaks. The fault task reads its RTL from build/formal/early_clear,
+# so FORMAL_OUT is fixed.
+FORMAL_EVENTS_FAULT := tests/faults/formal/early_clear.patch
+FORMAL_EVENTS_BROKEN := clear_four_edges crc_after_clear crc_before_clear dropped_before_clear lost_before_clear written_before_clear
+
+formal-events-fault:
+	@rm -rf $(FORMAL_OUT)/early_clear $(FORMAL_OUT)/events_fault && mkdir -p $(FORMAL_OUT)/early_clear/rtl/top
+	@cp rtl/top/dsirx_payload_crc.sv $(FORMAL_OUT)/early_clear/rtl/top/
+	@patch -p1 -d $(FORMAL_OUT)/early_clear --batch --forward --fuzz=0 --no-backup-if-mismatch < $(FORMAL_EVENTS_FAULT) \
+	  || { echo "formal-events-fault: $(FORMAL_EVENTS_FAULT) does not apply"; exit 1; }
+	@start=$$SECONDS; \
+	sby --prefix $(FORMAL_OUT)/events $(FORMAL_EVENTS) fault > $(FORMAL_OUT)/events_fault.log 2>&1; \
+	status=$$?; \
+	verdict=$$(cut -d ' ' -f 1 $(FORMAL_OUT)/events_fault/status 2>/dev/null); \
+	failed=$$(grep -o "failed assertion [^ ]*" $(FORMAL_OUT)/events_fault/FAIL 2>/dev/null \
+	  | sed 's/^failed assertion dsirx_status_events\.//' | LC_ALL=C sort -u | tr '\n' ' ' | sed 's/ $$//'); \
+	for name in $$failed; do echo "formal-events-fault: failed $$name"; done; \
+	echo "formal-events-fault: fault $${verdict:-ERROR}, expected FAIL on $(words $(FORMAL_EVENTS_BROKEN)) assertions, $$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = FAIL ] && [ "$$failed" = "$(FORMAL_EVENTS_BROKEN)" ]

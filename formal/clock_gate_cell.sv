@@ -1,0 +1,9 @@
+// Clock-gate cell of the kit, left empty for the formal runs.
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+endmodule

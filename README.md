@@ -203,7 +203,7 @@ are counted apart. Sign-off times them.
 | `flow/` | constraints, synthesis settings and the physical stages |
 | `checks/` | the project's own checks (four-state, scan shift, Gray buses, clocks, flat timing, SLVT, utilisation, spare cells) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `formal/` | the formal proof of the status clear |
+| `formal/` | the formal proofs of the status clear and of the events that can meet it |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | test cases and planted faults |
@@ -219,6 +219,7 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make test       the checks that CI runs
     make bench      the testbench at both levels under sign-off
     make formal-status  the formal proof of the status clear (and formal-status-fault, its planted fault)
+    make formal-events  the formal proof of the events at a status clear (and formal-events-fault)
     make synth      synthesis of both levels
     make physical   floorplan to detailed placement of both levels
     make model      reference model self-test and Murphi models
