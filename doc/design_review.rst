@@ -201,8 +201,11 @@ sign-off command's help.
      - high
      - The base's final database, fill included, is saved and rebuilt the
        same. A spare-rewiring stage belongs to the metal-only change.
-     - Stage digests of two clean builds, ``6_final`` included (t19 and t20,
-       ``runs/digests_t19.txt``).
+     - Stage digests of two clean builds, ``6_final`` included: t21 and t22
+       (release 2.0.1) the same at every stage and equal to
+       ``runs/digests_t19.txt``. At release 2.0, t19 and t20 differed in one
+       register's orientation at the top's ``4_place``, from the placer's
+       mirroring pass, which the placement stage now replaces.
    * - S5
      - Sign-off judges constant outputs and unread inputs only at the
        design's ports, so an entry that names the spares matches no finding

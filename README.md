@@ -11,30 +11,36 @@ and takes its configuration from DCS long writes in the stream.
 
 <img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t19)" width="640">
 
-**Status: signed off, release 2.0.** Release 2.0 is the base revision that
+**Status: signed off, release 2.0.1.** Release 2.0 is the base revision that
 carries spare cells at both levels, so that a later fix can be made in metal
 alone, and release 1.2's status clear in its RTL (a clear keeps the events of
 its own edge, interface specification, Status clear). The RTL is frozen for
-2.0 at commit `48717bb`. The figures below come from run t19, one `make
-signoff` on a clean clone of commit `c17e24a` with an empty build folder,
-which is release 2.0. It exited with status 0 in 2 h 23 min, side by side with run t20: the
-partition gave SIGNOFF PASS with 27 checks and the top SIGNOFF PASS with 30,
-and all eight of the project's own checks passed. `signoff/pending` is empty. The
-thinnest margins are hold at FF (+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat),
+2.0 at commit `48717bb`. Release 2.0.1 (commit `c2ef297`) changes only the
+placement stage's mirroring pass, so that two clean builds give the same
+layout, and its layout is release 2.0's.
+
+The figures below come from run t19, one `make signoff` on a clean clone of
+commit `c17e24a` with an empty build folder, which is release 2.0. It exited
+with status 0 in 2 h 23 min: the partition gave SIGNOFF PASS with 27 checks
+and the top SIGNOFF PASS with 30, and all eight of the project's own checks
+passed. `signoff/pending` is empty. Runs t21 and t22, two clean builds of
+commit `c2ef297` side by side, gave the same stage digests as t19 at every
+stage of both levels, and the same sign-off verdicts, figures and own check
+reports, so every figure of t19 holds for release 2.0.1. The thinnest margins
+are hold at FF (+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat),
 the partition's data pin slew (311.5 ps at SS against 320 ps) and the top's
 port register offset (39.8 ps at SS against 50 ps).
 
-Two clean builds of the release commit, runs t19 and t20, gave the same DEF
-and guides at every stage of both levels, the final database with fill
-included, with one exception (`runs/digests_t19.txt`). The top's placed
-database (`4_place`) differs in the orientation of one register
-(`u_line_buffer/u_reader/g_skid[1].entry[47]`, FN in t19 and N in t20): the
-placer's mirroring pass flipped 3,500 cells in one run and 3,499 in the
-other. The clock tree stage that follows legalises again, and from `5_cts`
-on both builds are the same. Running that pass on one thread, as pin access
-already is, is the likely fix and has not been tried. A database's own bytes
-differ between runs in content that no design view shows, so `make digests`
-compares DEFs.
+Two clean builds give the same DEF and guides at every stage of both levels,
+the final database with fill included: t21 and t22 matched each other and
+`runs/digests_t19.txt` line for line. At release 2.0, builds t19 and t20
+differed in one register's orientation at the top's `4_place`, because the
+placer's `optimize_mirroring` visits nets of equal length in an order taken
+from a table hashed on memory addresses. The placement stage now applies the
+same rule in a fixed order, nets of equal length by name
+(`flow/scripts/detail_place.tcl`), and gives t19's placed databases exactly.
+A database's own bytes differ between runs in content that no design view
+shows, so `make digests` compares DEFs.
 
 ## Targets and results
 
@@ -66,7 +72,7 @@ compares DEFs.
 | spare spread, top | 25 um | 22.8 um | t19 |
 | final utilisation with and without spares | | partition 70.4% and 69.5%, top 53.9% and 53.7% | t19 |
 | power, top with four partitions | | 81.1 mW | t19 |
-| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t19 netlists |
+| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t19 and t21 netlists |
 | cells, all levels | 93,000 planned | 51,986 (4 x 11,146 + 7,402 logic cells, spares aside) | t19 |
 
 Runs are described in `runs/runs.rst`, and each figure comes from the commit
@@ -127,6 +133,7 @@ functional change.
 
 | release | commit | sign-off run | verdict | open |
 |---|---|---|---|---|
+| 2.0.1 (tag `v2.0.1`) | `c2ef297` | t21 (t22 the same at every stage, and both equal to t19) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | none |
 | 2.0 (tag `v2.0`) | `c17e24a` | t19 (t20 the same but one register's orientation at the top's `4_place`) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | the top's `4_place` differs by one register's orientation between two clean builds |
 | 1.2 (tag `v1.2`) | `1611de5` | t14 | SIGNOFF PASS on the partition, the frozen top and the top with ECO 1, every own check passed on both tops; release verdicts PASS on all three (`runs/release.txt`) | none |
 | 1.1 (tag `v1.1`) | `44f75ad` | t12 | SIGNOFF PASS at both levels, every own check passed; release verdicts PASS at both levels (`runs/release.txt`) | its hand-off check failed one SDC at FF by 3.3 ps; hand-off SDCs per corner from `f06da3d` |
@@ -135,13 +142,15 @@ functional change.
 Each release was built with `make signoff`, `make handoff` and `signoff run
 --release` on every configuration, from a clean checkout of its commit.
 Release 1.2 shipped the top with ECO 1; its frozen top was signed off in the
-same run and was the database that ECO 1 started from. Release 2.0's final
-databases, fill included, are the base that a metal-only change starts from.
+same run and was the database that ECO 1 started from. Release 2.0.1's final
+databases, fill included, which equal release 2.0's, are the base that a
+metal-only change starts from.
 
 ## Hand-off views
 
 `make handoff` writes the views of the partition and of the top into
-`build/handoff` from the final databases of run t19, and then runs
+`build/handoff` from the final databases of run t21 (release 2.0.1, the same
+layout as t19), and then runs
 `make handoff-check`. It rebuilds no database, so the views are those of the
 layout that sign-off read. `SHA256SUMS` lists every file.
 
@@ -184,7 +193,7 @@ any message while the SDC is read, on a line that names a file or the
 environment, on any `check_setup` finding other than inputs and endpoints that
 a `set_max_delay` bounds, and on a worst setup or hold slack more than 1 ps
 from what the project SDC gives in the same kind of session. On the
-databases of run t19 every SDC passed, and each gave the project SDC's worst
+databases of runs t19 and t21 every SDC passed, and each gave the project SDC's worst
 setup and hold slack exactly (`runs/release.txt`).
 
 In scan shift mode, `scan_en` holds every clock gate's test enable high, and
@@ -230,8 +239,9 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make maxskew    the maximum-skew workload on the RTL and the routed netlists
     make saturation-clear  a saturated counter at a clearing edge, on RTL
 
-The test command is `make test`, which took 18 min in a dry run of CI on a
-clean clone of `c17e24a` with an empty home folder. `make -j2 signoff
-THREADS=8 SIGNOFF_CORES=8` took 2 h 23 min in run t19 and runs outside CI, as
-do the hand-off views and the long bench runs. `make signoff` fails unless
+The test command is `make test`, which took 17 min in a dry run of CI on a
+clean clone of `742a3a8` with an empty home folder. `make -j2 signoff
+THREADS=8 SIGNOFF_CORES=8` took 1 h 43 min in run t21 (2 h 23 min in t19,
+each beside a second build) and runs outside CI, as do the hand-off views and
+the long bench runs. `make signoff` fails unless
 both levels give SIGNOFF PASS and every own check passes.
