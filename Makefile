@@ -11,6 +11,8 @@ include model/model.mk
 include checks/checks.mk
 include tb/long_runs.mk
 include formal/formal.mk
+include eco/eco.mk
+include flow/eco2.mk
 .DEFAULT_GOAL := help
 
 .PHONY: help
@@ -20,8 +22,8 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make physical   floorplan to detailed placement of both levels"
 	@echo "make model      reference model self-test and Murphi models (needs rumur)"
-	@echo "make signoff    every level to GDS, sign-off at both levels and the own checks"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "make signoff    every level to GDS and ECO 2, sign-off of all three and the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff (top with ECO 2)"
 	@echo "make digests    sha256 of every stage database, to compare a rebuild with a recorded run"
 
 # FUNCTION
@@ -49,23 +51,26 @@ ci-top: synth-dsirx_top
 	$(SIGNOFF) run signoff/dsirx_top.toml --early build/dsirx_top/synth/1_2_yosys.v --out build/check/dsirx_top.early
 
 # SIGN-OFF
-# Every level from its netlist to GDS, the sign-off command at both levels and
-# the project's own checks. Each step runs whatever failed before it, and the
-# goal fails at the end unless both levels gave SIGNOFF PASS and every check
-# passed. A level whose misses are all pending gives SIGNOFF OPEN, and exit
-# status 0, so the verdict is read from its report. The partition's sign-off
-# can run beside the top's layout (make -j2). It takes hours, outside CI.
-.PHONY: signoff signoff-dsirx_trio signoff-dsirx_top signoff-checks
-signoff: signoff-dsirx_trio signoff-dsirx_top signoff-checks
+# Every level from its netlist to GDS, ECO 2 on the base's top, the sign-off
+# command on the partition, the base's top and the ECO's top, and the
+# project's own checks on both tops. Each step runs whatever failed before
+# it, and the goal fails at the end unless all three gave SIGNOFF PASS and
+# every check passed. A level whose misses are all pending gives SIGNOFF OPEN,
+# and exit status 0, so the verdict is read from its report. The partition's
+# sign-off can run beside the top's layout (make -j2). It takes hours, outside
+# CI.
+.PHONY: signoff signoff-dsirx_trio signoff-dsirx_top signoff-checks signoff-dsirx_top_eco2 signoff-checks-eco2
+signoff: signoff-dsirx_trio signoff-dsirx_top signoff-checks signoff-dsirx_top_eco2 signoff-checks-eco2
 	@failed=""; \
-	for level in dsirx_trio dsirx_top; do \
+	for level in dsirx_trio dsirx_top dsirx_top_eco2; do \
 	  verdict=$$(cat build/signoff/$$level.verdict); echo "$$level: SIGNOFF $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$level"; \
 	done; \
 	[ "$$(cat build/signoff/checks.status)" = 0 ] || failed="$$failed checks"; \
+	[ "$$(cat build/signoff/checks_eco2.status)" = 0 ] || failed="$$failed checks-eco2"; \
 	$(MAKE) --no-print-directory digests > /dev/null; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off at both levels, and every own check passed"
+	echo "signed off: both levels of the base, the top with ECO 2, and every own check passed"
 
 verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$(1)/report.json \
   > build/signoff/$(1).verdict 2>/dev/null || echo ERROR > build/signoff/$(1).verdict
@@ -83,6 +88,18 @@ signoff-checks: signoff-dsirx_top
 	@$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final; echo $$? > build/signoff/checks.status
 	-@$(MAKE) --no-print-directory picture-spares-dsirx_trio picture-spares-dsirx_top CHECKS_STAGE=6_final
 
+# ECO 2 starts from the base top's final database. Its sign-off waits for
+# the base's, so that the two never run at once, and the own checks read the
+# ECO's top with the partition and the committed map of its spares.
+signoff-dsirx_top_eco2: signoff-dsirx_top eco2-synth eco2-gds eco2-reports
+	-$(SIGNOFF) run signoff/dsirx_top_eco2.toml -j $(SIGNOFF_CORES) --record
+	@$(call verdict,dsirx_top_eco2)
+
+signoff-checks-eco2: signoff-dsirx_top_eco2 signoff-checks
+	@$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final CHECKS_BUILD_dsirx_top=$(ECO2) \
+	  CHECKS_DESIGN=eco/dsirx_top_eco2.json CHECKS_OUT=build/checks_eco2 CHECKS_SPARES_MAP=$(ECO2_MAP); \
+	  echo $$? > build/signoff/checks_eco2.status
+
 # STAGE DIGESTS
 # The sha256 of each level's saved stage databases, in stage order, so that a
 # rebuild can be compared stage by stage with a recorded run
@@ -90,9 +107,9 @@ signoff-checks: signoff-dsirx_top
 # content that no design view shows, such as the router's stored access
 # points, so each is digested as its DEF (placement, wiring, power grid, date
 # line left out), and the global routes as their guide file.
-DIGEST_LEVELS = dsirx_trio dsirx_top
+DIGEST_LEVELS = dsirx_trio dsirx_top dsirx_top_eco2
 DIGEST_STAGES = 2_floorplan 2_scan_swap 3_pdn 4_global_place 4_spares 4_scan_stitch 4_place 5_cts 5_balance 5_grt \
-  6_route 6_eco 6_final
+  6_route 6_eco eco2_map eco2_route 6_final
 DIGEST_JOBS ?= 4
 
 .PHONY: digests
@@ -126,7 +143,8 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_CHECK_CORNERS ?= SS FF
 handoff_build_dsirx_trio = build/dsirx_trio
-handoff_build_dsirx_top = build/dsirx_top
+# The shipped top is the base's final database with ECO 2.
+handoff_build_dsirx_top = $(ECO2)
 handoff_sources = $(foreach level,$(LEVELS),$(foreach kind,odb gds v spef,$(handoff_build_$(level))/6_final.$(kind))) \
   $(TRIO_VIEWS)/dsirx_trio.lef $(foreach corner,$(HANDOFF_CORNERS),$(TRIO_VIEWS)/dsirx_trio_$(corner).lib)
 handoff_files = $(foreach level,$(LEVELS),$(foreach kind,gds lef v spef,$(HANDOFF)/$(level).$(kind)) \

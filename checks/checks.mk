@@ -92,12 +92,17 @@ checks-utilisation:
 
 # SPARE CELLS
 # Both levels run, whatever the first gives, and each prints its own line.
+# CHECKS_SPARES_MAP names the map of the spares that a metal-only change uses
+# at the top, for example for ECO 2: CHECKS_BUILD_dsirx_top=build/dsirx_top_eco2
+# CHECKS_SPARES_MAP=eco/dsirx_top_eco2.map CHECKS_OUT=build/checks_eco2.
+CHECKS_SPARES_MAP ?=
+
 checks-spares:
 	status=0; \
 	$(CHECKS_PYTHON) checks/spares.py --level dsirx_trio --odb $(call checks_odb,dsirx_trio) \
 	  --out $(CHECKS_OUT)/spares || status=1; \
 	$(CHECKS_PYTHON) checks/spares.py --level dsirx_top --odb $(call checks_odb,dsirx_top) \
-	  --out $(CHECKS_OUT)/spares || status=1; \
+	  $(if $(CHECKS_SPARES_MAP),--map $(CHECKS_SPARES_MAP)) --out $(CHECKS_OUT)/spares || status=1; \
 	exit $$status
 
 # The picture reads the database as it stands and never asks the flow to

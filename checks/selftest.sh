@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs every check on a planted fault or a broken input. Each must exit
-# non-zero with its FAIL line and print the line that names the fault.
+# non-zero with its FAIL line and print the line that names the fault. A case
+# that runs a check on a good input beside its faults must pass.
 cd "$(dirname "$0")/.."
 export PYTHONDONTWRITEBYTECODE=1
 out=${SELFTEST_OUT:-build/checks/selftest}
@@ -26,6 +27,29 @@ expect_failure() {
     passed=$((passed + 1))
   else
     echo "selftest $name: did not fail on its fault (exit $status, not found:$missing, log $log)"
+    tail -n 5 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+expect_pass() {
+  local name=$1 patterns=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local missing=""
+  while read -r pattern; do
+    grep -Eq "$pattern" "$log" || missing="$missing '$pattern'"
+  done <<< "$patterns"
+  if [ $status -eq 0 ] && grep -q '^PASS ' "$log" && [ -z "$missing" ]; then
+    echo "selftest $name: passed as expected"
+    while read -r pattern; do
+      echo "  $(grep -Em1 "$pattern" "$log" | sed 's/^ *//')"
+    done <<< "$patterns"
+    passed=$((passed + 1))
+  else
+    echo "selftest $name: did not pass on its good input (exit $status, not found:$missing, log $log)"
     tail -n 5 "$log"
     failed=$((failed + 1))
   fi
@@ -127,6 +151,39 @@ spare_g000_flop/CLK is behind a clock gate' \
   python3 checks/spares.py --level dsirx_trio --odb $out/spares_broken.odb --out $out/spares_group
 expect_failure spares_input 'database is missing' \
   python3 checks/spares.py --level dsirx_trio --odb build/absent.odb --out $out/spares_input
+
+# Two spares of the top used as a metal-only change would. The map that
+# agrees must pass. A map that disagrees, one that leaves a used spare out,
+# one with a line cut short, the good map without its column header, and a
+# used spare left movable and without its flag must fail.
+make_fault tests/faults/spares/use_spares.tcl "$SELFTEST_TOP_ODB" $out/spares_used.odb
+expect_pass spares_map 'FIGURE spares_dsirx_top_used 2
+2 used spares as mapped met, mix met' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_used.odb \
+  --map tests/faults/spares/dsirx_top_used.map --out $out/spares_map
+expect_failure spares_map_disagrees 'spare_g031_nor2_0/B is on cfg_brightness\[1\], the map gives cfg_brightness\[2\]
+spare_g035_buf is a BUFx4_ASAP7_75t_L, the map gives BUFx2_ASAP7_75t_L
+spare_g035_buf has no signal pin C
+spare_g035_buf/Y is on eco_test_clear_1, and the map gives no net for it
+spare_g099_nand2_0 is not a spare of the layout
+spare_g040_tielo is a tie cell' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_used.odb \
+  --map tests/faults/spares/dsirx_top_disagrees.map --out $out/spares_map_disagrees
+expect_failure spares_map_unnamed 'spare_g035_buf/A is not on the group.s tie nets .*, and the map does not name it' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_used.odb \
+  --map tests/faults/spares/dsirx_top_unnamed.map --out $out/spares_map_unnamed
+expect_failure spares_map_unparsed 'dsirx_top_malformed.map:4: unparsed line' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_used.odb \
+  --map tests/faults/spares/dsirx_top_malformed.map --out $out/spares_map_unparsed
+sed '/^gate\tcell/d' tests/faults/spares/dsirx_top_used.map > $out/spares_no_header.map
+expect_failure spares_map_header 'spares_no_header.map:2: column header expected' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_used.odb --map $out/spares_no_header.map \
+  --out $out/spares_map_header
+make_fault tests/faults/spares/release_spare.tcl $out/spares_used.odb $out/spares_released.odb
+expect_failure spares_map_released 'map line 4 .*spare_g035_buf is not marked do-not-touch
+map line 4 .*spare_g035_buf is PLACED, not FIXED' \
+  python3 checks/spares.py --level dsirx_top --odb $out/spares_released.odb \
+  --map tests/faults/spares/dsirx_top_used.map --out $out/spares_map_released
 
 # FLAT TIMING
 # A partition SPEF cut short must stop the timer, and a run without SPEF is

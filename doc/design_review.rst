@@ -215,3 +215,66 @@ sign-off command's help.
        check reports them.
      - Sign-off at both levels (t19): no check reported the spares, and no
        entry names them.
+
+ECO 2 plan
+----------
+
+The plan for ECO 2 (a metal-only change on release 2.0.1's spares) was read
+by one reviewer who had no part in it, against the requirements, the
+specification, the ECO 1 records, the spare-cell scripts and checks, the
+formal harnesses and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The router moves neighbouring nets and clock trunks whatever their wire
+       type (ECO 1 rerouted 926 nets for 559 with changed pins), so a goal of
+       nets rerouted at the patch's own nets fails, the held layers change,
+       and clock wires move under +6 ps of hold at FF with no repair allowed.
+     - high
+     - In a scratch session every net whose pins do not change is made
+       special with its own shapes, only the patch's nets are routed, and
+       their wiring is taken back into the patched database. The goal is the
+       counted list of the patch's nets (20).
+     - Sign-off of ``dsirx_top_eco2``: ``frozen`` with ``base_layers``,
+       ``clock_tree`` and the held layers, and the goal ``nets_rerouted``
+       (runs t23 and t24).
+   * - E2
+     - The own spares check fails any spare gate input off its group's ties
+       and any spare output with a load, so the ECO top fails ``make
+       signoff`` on every used spare.
+     - high
+     - The check reads the committed map, judges the mapped spares as the map
+       connects them and gives count, mix and spread for the free ones.
+     - Own check ``spares`` on the ECO top (runs t23 and t24), and its
+       self-test cases on a map that disagrees with the layout and on a
+       spare off its ties that no map names.
+   * - E3
+     - Spare gates and ties are marked do-not-touch, and OpenROAD refuses to
+       connect or disconnect a pin of such a cell, so the mapping script
+       stops at its first step.
+     - medium
+     - The mapping script clears the flag on each spare that the map uses,
+       rewires it and sets it again.
+     - The ``eco2_map`` stage in the release runs t23 and t24, and the
+       spares check, which fails a used spare without the flag.
+   * - E4
+     - The formal harness of the clear reads ``dsirx_status`` alone, while
+       parameter bits 1:0 are decoded in ``dsirx_dcs_config``, so the old rule
+       planted there passes the proof, and the flat top netlist has no
+       ``dsirx_status`` to bind a netlist proof to.
+     - medium
+     - The proof reads ``dsirx_dcs_config`` and ``dsirx_status`` together with
+       the decoder's inputs free, one assertion per row of the clear's table.
+       The old rule planted in ``dsirx_dcs_config`` fails exactly the row 10
+       assertion. The netlist rests on equivalence with the patched
+       synthesis.
+     - ``make formal-eco2`` and ``make formal-eco2-fault`` in CI, and sign-off
+       ``equiv`` of ``dsirx_top_eco2`` (runs t23 and t24).

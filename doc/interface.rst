@@ -195,12 +195,15 @@ elastic buffers and delays the write.
    * - 0xB1
      - status clear
      - 1
-     - bit 0 = 1 clears the ``sts_*`` counters and sticky bits (see status clear)
+     - bits 1:0 choose what the clear acts on, bits 7:2 are ignored (see
+       Status clear)
      - \-
 
 ``cfg_update`` is a one-cycle pulse (reset 0) at every register write,
-including a write of 0xB1 with any parameter byte. Only bit 0 = 1 clears the
-status.
+including a write of 0xB1 with any parameter byte. A write of 0xB1 with no
+parameter byte (word count 1) is no register write. It changes no counter or
+sticky bit and gives no ``cfg_update`` pulse, whatever the byte after the
+command holds (the low byte of the payload CRC).
 
 When two writes to one register arrive in one burst, they take effect in
 packet order and the later value stays.
@@ -246,10 +249,38 @@ both.
 Status clear
 ------------
 
-A status clear (0xB1 with bit 0 = 1) acts on the counters and ``sts_overflow``
-at the edge at which its ``cfg_update`` rises. ``sts_busy`` and the ``cfg_*``
-outputs are not changed by it. What the clear does with an event counted at
-that same edge depends on the release:
+A write of 0xB1 acts on the counters and ``sts_overflow`` at the edge at which
+its ``cfg_update`` rises. Bits 1:0 of its parameter byte choose what it clears,
+and bits 7:2 are ignored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 1:0
+     - counters
+     - ``sts_overflow``
+     - releases
+   * - x1
+     - cleared
+     - cleared
+     - all
+   * - 10
+     - unchanged, counting goes on
+     - cleared
+     - 2.1
+   * - 10
+     - unchanged, counting goes on
+     - unchanged
+     - up to 2.0.1
+   * - 00
+     - unchanged
+     - unchanged
+     - all
+
+A clear of the sticky bits alone (10) lets software clear ``sts_overflow``
+without losing the error counts. ``sts_busy`` and the ``cfg_*`` outputs are not
+changed by any clear. What a clear does with an event counted at that same
+edge depends on the release:
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +291,18 @@ that same edge depends on the release:
    * - 1.0 and 1.1
      - zero, so an event counted at that edge is lost
      - all bits clear
-   * - 1.2 (by ECO 1 on the frozen top's layout) and 2.0 onward (in the RTL)
+   * - 1.2 (by ECO 1 on the frozen top's layout), 2.0 and 2.0.1 (in the RTL)
      - the number of events counted at that edge, so none is lost
      - bit K set if trio K's EB overflows at that edge, the other bits clear
+   * - 2.1 (release 2.0.1's partition, and its top with ECO 2 made in metal on
+       the spare cells)
+     - as in 2.0 for a clear with bit 0 set, the old count plus that edge's
+       events for a clear of the sticky bits alone
+     - as in 2.0 for a clear with bit 0 or bit 1 set
 
-In every release an event counted one edge after the clearing edge shows as a
-count of one. From release 1.2 a counter at 0xFFFF that counts an event at the
-clearing edge reads one after it.
+In every release an event counted one edge after a clear of the counters
+shows as a count of one. From release 1.2 a counter at 0xFFFF that counts an
+event at the clearing edge reads one after it.
 
 Only header errors, deskew errors and EB overflows can be counted at a
 clearing edge. The clear acts four edges after the read of the word that closes

@@ -998,3 +998,144 @@ The sweep removed 295 cells: 286 gates of the old cones and 9 frozen repair
 buffers that fed only them. No frozen cell was moved or resized, and the
 clock tree, ports and pins are unchanged. Setup at SS went from +54.1 ps to
 +53.6 ps and hold at FF stayed at +4.1 ps.
+
+ECO 2
+-----
+
+Release 2.1 is release 2.0.1's partition and its top with ECO 2. The status
+clear (DCS 0xB1) takes a second bit, so that software can clear the sticky
+overflow bits without losing the error counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter bits 1:0
+     - counters
+     - ``sts_overflow``
+   * - x1
+     - cleared as in release 2.0, the events of the clearing edge kept
+     - cleared as in release 2.0, that edge's overflows kept
+   * - 10
+     - unchanged, counting goes on
+     - cleared as in release 2.0, that edge's overflows kept
+   * - 00
+     - unchanged
+     - unchanged
+
+The clear acts at the same edge as in release 2.0, ``cfg_update`` pulses at
+every write of 0xB1 as before, and bits 7:2 are ignored. A write of 0xB1 with
+no parameter byte changes nothing. The interface specification (Status clear)
+gives the rule at the ports.
+
+In the RTL the sticky bits take a clear of their own:
+
+- ``dsirx_dcs_config`` gets the output ``overflow_clear``, which is
+  ``write & select[SELECT_CLEAR] & (parameters[24] | parameters[25])``.
+  ``status_clear`` is unchanged.
+- ``dsirx_status`` gets the input ``overflow_clear``, which clears
+  ``sts_overflow``. The counters keep ``clear``.
+- ``dsirx_top`` joins the two through the net ``status_overflow_clear``.
+
+The RTL of release 2.0.1 stays frozen in ``rtl/``, so ``make`` still builds
+the base. The change and its tests are patches in ``eco/``, which
+``make eco2-sources`` applies with no offset or fuzz to a copy of ``rtl/``,
+``tb/``, ``model/`` and the top's design file in ``build/eco2/src``. The copy
+is made again whenever the content of a source or a patch changes. The patched
+RTL is what the ECO's bench, coverage, mutants and formal proof read, and it
+is synthesised with the top's settings for the equivalence check.
+
+ECO 2 is made in metal alone on the spare cells of release 2.0.1's routed top.
+Every cell of the base stays where it is, fill included, and only wires, vias
+and the connections of spare cells change. The partition does not change.
+
+The section ECO 2 layout below describes how.
+
+The ECO has its own sign-off configuration, ``signoff/dsirx_top_eco2.toml``,
+with the top's limits and the design file ``eco/dsirx_top_eco2.json``, which
+points at the patched copy. Its mutants are drawn in ``dsirx_dcs_config`` and
+``dsirx_status`` and in the top's own connections, which the command cannot
+keep. Every other module was judged with the whole design at the sign-off of
+release 2.0 and is simulated as written. The release 2.0 rule, in which only
+bit 0 clears the sticky bits, is planted as the fault ``eco2_old_clear``,
+which the bench must catch.
+
+ECO 2 layout
+------------
+
+ECO 2 starts from the base's final database with fill,
+``build/dsirx_top/6_final.odb``. Before the ECO is trusted, ``make digests``
+must show that the base equals the recorded digests of run t19.
+
+The gate patch is written by hand in the spare groups' cell types and kept in
+``eco/eco2_gates.tsv``. Each gate names the point that it should sit near,
+and each load names the pin that moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - cell
+     - function
+   * - ``write_select``
+     - NOR2
+     - ``dcs_write & select[8]``, from the inverted write and the select
+       register's inverted output
+   * - ``clear_bits``
+     - NAND2
+     - ``parameters[24] | parameters[25]``, from the two registers' inverted
+       outputs
+   * - ``overflow_clear``
+     - NAND2
+     - the inverted overflow clear
+   * - ``repeat_1`` to ``repeat_5``
+     - BUFx4
+     - repeaters across the SRAM row, in the channels at about 84, 164, 220,
+       270 and 308 um
+   * - loads
+     - (AO21 of the base)
+     - pin A2 of the four sticky bits' AO21 gates, which took the inverted
+       status clear, moves to the last repeater's output
+
+The sticky bit's next state is ``AO21(sts_overflow, ~clear, overflow_rise)``
+in the base netlist, so the clear pin of each of the four cones is one AO21
+input, and the patch needs no new gate in the cones.
+
+``flow/scripts/eco_map.tcl`` (stage ``eco2_map``) maps each gate onto the
+nearest free spare of its type within 30 um of its point, ties by name. A
+spare is free while every input sits on its group's ties and its output is
+open. The script clears the spare's do-not-touch flag, takes its inputs off
+the ties, connects it and sets the flag again. Unused gates stay in place on
+their ties with their outputs open. It writes the map and stops if the map
+differs from the committed ``eco/dsirx_top_eco2.map``, which the own spares
+check reads. A patch that asks for a cell type that no free spare within
+reach provides stops the stage (``make eco2-map-fault``).
+
+Every net whose pins changed is a patch net and loses its wires. There are
+20: 8 new nets (the repeated clear among them), 4 source nets that gain a
+load, the old clear leaf that loses the four sticky bits, and 7 group tie
+nets. That count is the ECO's goal on nets rerouted.
+
+Routing (stage ``eco2_route``, ``flow/scripts/eco_spare_route.tcl``) runs in a
+scratch session on the mapped DEF. Every other net, the clock nets included,
+has its wires turned into special wiring of its own, shape by shape, so that
+the detailed router can neither move nor reroute it. Only the patch nets are
+routed, on M2 and M3. Their wires are written out opcode by opcode and encoded
+into the mapped database in the final stage (``flow/scripts/eco_final.tcl``),
+which then writes the final database, netlist, SPEF and DEF. The GDS is merged
+from that DEF. Cells and fill are the base's, so nothing is placed or filled.
+
+We splice into the database and not into the DEF for two reasons. The scratch
+session cannot start from the base's database, because the detailed router
+crashes while it replaces the access points stored there. And a final
+database read back from DEF extracts the held wires at the SRAM pins without
+their last segment, which turned +6 ps of hold at FF into -34 ps on the SRAM
+data pins in trial e3.
+
+Repair, resizing and legalisation do not run. The new path needs no mending:
+its setup slack at SS is +179 ps and its hold slack at FF +275 ps.
+
+The masks that change are those of the patch's nets: M1, V1, M2, V2 and M3,
+and V3 and M4 where the old wires of three patch nets are removed. M1
+changes because a VIA12's M1 enclosure (18 by 22 nm) reaches past the end of
+a cell's pin where the via sits near that end. Every layer below M1 and V4, M5 and above are the base's. The
+``[frozen]`` table holds V4 and up.

@@ -332,6 +332,154 @@ the fault, because the early write takes the CRC verdict of the packet before
 and the packet's own CRC error is counted two edges after the clear. CI runs
 both goals.
 
+ECO 2: a clear of the sticky bits alone
+---------------------------------------
+
+From release 2.1 bit 1 of the status clear's parameter clears ``sts_overflow``
+and leaves the counters counting (specification, ECO 2). The bench, the model
+and the proof of the change run on the patched copy in ``build/eco2/src``
+(``make eco2-sources``), under ``signoff/dsirx_top_eco2.toml``. ``make
+ci-eco2-function`` runs lock, design, bench, coverage, mutants and faults on
+it, and CI runs it as the step ``eco2-function``.
+
+The bench's new cases sit in the ``dcs`` and ``backpressure`` runs, so the
+bench keeps its twelve runs. Every write of 0xB1 in the bench now gives its
+whole parameter byte, and the checker tracks a clear of the counters and a
+clear of the sticky bits apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - expected
+   * - ``dcs``
+     - a clear with parameter 0x02 between two lines of one burst
+     - both lines counted in ``sts_lines_written``
+   * - ``dcs``
+     - a clear with parameter 0x02 and a header error one edge before, at and
+       one edge after its own edge, from a count of one or more
+     - the count goes up by one at the event's edge and is never cleared
+   * - ``dcs``
+     - the same with a deskew error
+     - as for the header error
+   * - ``backpressure``
+     - after four EB overflows (every sticky bit set, counters above zero), a
+       write of 0xB1 with 0xFC
+     - nothing changes, ``cfg_update`` pulses once
+   * - ``backpressure``
+     - then a write of 0xB1 with no parameter byte (word count 1), whose next
+       byte is the CRC's low byte 0x85 with bit 0 set
+     - nothing changes, no ``cfg_update`` pulse
+   * - ``backpressure``
+     - then a write of 0xB1 with 0xFE
+     - ``sts_overflow`` reads zero, every counter keeps its value
+   * - ``backpressure``
+     - a clear with 0x02 moved against an EB overflow until their edges meet,
+       then the same with 0x01
+     - that trio's sticky bit set after the clearing edge, the others clear;
+       the deskew error of the overflow counted after 0x02 and cleared by
+       0x01 when it comes before the edge
+   * - ``backpressure``
+     - after four more overflows, a write of 0xB1 with 0x03
+     - every ``sts_*`` counter and sticky bit zero
+
+The reference model takes the rule in one place (``clear_rule``), and its
+self-test runs every row with parameters 0x00 to 0x03 and 0xFC to 0xFF, once
+on the status step alone and once through a DCS write in the top model with
+sticky bits set before the burst, together with a write of 0xB1 with no
+parameter byte. ``make eco2-model-self-test`` runs it, and CI runs it too.
+
+Formal proof of the ECO 2 clear
+-------------------------------
+
+``make formal-eco2`` proves the table of the clear on ``dsirx_dcs_config``
+and ``dsirx_status`` of the patched copy, connected as the top connects them
+(``formal/dsirx_clear_eco2.sv``). The DCS decoder's inputs (``dcs_first``,
+``word_data``, ``word_count`` and ``write``) and the status events are free in
+every cycle. The core reset is asserted in the first cycle and free after it,
+and ``scan_en`` is 0. The parameter register behind its clock gate becomes an
+enable flop, as in ``make formal-events``.
+
+The harness keeps its own copy of the last DCS command and of bits 1:0 of its
+first parameter byte, taken from the interface. A clearing edge is an edge at
+which ``write`` is high after a command 0xB1. A write with fewer than two
+payload bytes counts as row 00, because it changes nothing. There is one
+assertion for each row, and each holds all five counters and ``sts_overflow``
+after the clearing edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - bits 1:0
+     - counters after the edge
+     - ``sts_overflow`` after the edge
+   * - ``row_x1``
+     - x1
+     - the events of that edge
+     - the overflows of that edge
+   * - ``row_10``
+     - 10
+     - the count before plus the events of that edge, held at 0xFFFF
+     - the overflows of that edge
+   * - ``row_00``
+     - 00, or no parameter byte
+     - as for 10
+     - the bits before, with the overflows of that edge added
+
+ABC's PDR engine proves all three assertions at frame 4, in 0.6 s, on an AIGER
+model of 389 latches. Covers run on smtbmc with Yices to a depth of 8 and reach
+in four or five steps each row from counters above one and two sticky bits
+set, with an event and a new overflow at the clearing edge, and a write with
+no parameter byte whose next byte has bits 1:0 = 11. Each task has a 120 s
+limit, and the goal fails unless the proof and the covers both end PASS.
+
+``make formal-eco2-fault`` runs the same proof with the release 2.0 rule in
+``dsirx_dcs_config`` (``tests/faults/eco2/old_clear.patch``) and passes only
+if ``row_10`` fails and no other assertion does. It fails ``row_10`` alone in
+1 s. CI runs both goals.
+
+ECO 2 results
+-------------
+
+Figures from ``make ci-eco2-function`` (``SIGNOFF_CORES=4``) on the patched
+copy of release 2.0.1's sources. The run took 9 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, patched RTL
+     - 12 runs passed, 39.4 s of simulation together (limit 40 s), of which
+       ``saturation`` took 25.1 s, ``backpressure`` 2.2 s and ``dcs`` 0.6 s
+   * - coverage
+     - 849 of 849 lines, 350 of 350 branches
+   * - mutants, drawn in ``dsirx_dcs_config``, ``dsirx_status`` and the top's
+       own connections
+     - 28 of 30 caught (bar 26), 20 of 20 in control logic (bar 14)
+   * - planted fault ``eco2_old_clear``: the release 2.0 rule in the patched
+       RTL
+     - caught by ``backpressure`` (2 errors, ``sts_overflow`` = 1111 after the
+       write of 0xB1 with 0xFE, expected 0000)
+
+Of the 50 mutants, 25 lie in ``dsirx_dcs_config``, 16 in ``dsirx_status`` and
+9 in the top's connections. The command cannot keep the top, so its
+connections are drawn too. The mutant that holds ``overflow_clear`` high in
+``dsirx_status`` is caught by ``backpressure``. Two survive:
+
+- Bit 4 of the saturation constant of ``sts_header_errors`` inverted. It
+  changes the counter only at 0xFFFF, which no CI run reaches (Survivors and
+  known weaknesses). ``make eco2-saturation`` runs the long run
+  ``saturation_clear`` on the patched copy, outside CI. It passed, with
+  ``sts_header_errors`` at 0xFFFF before the clear and 0x0001 at it, in 99 s
+  of simulation after a build of about 9 minutes beside other jobs. On a copy
+  with this mutant it fails, with 0xFFF3 before the clear.
+- Bit 1 of the address of ``u_lb_line1_bank2`` inverted in the top's
+  connections. Reads and writes of that bank are remapped alike, so no port
+  can show it.
+
 Results
 -------
 
@@ -584,8 +732,10 @@ Checks seen to fail
 
 Each new check was run once against an altered copy of the RTL or of a
 netlist. The old clear stays in the repository as the planted fault
-``old_clear`` of the top's sign-off configuration; the other alterations were
-made outside it.
+``old_clear`` of the top's sign-off configuration, and the release 2.0 rule as
+the fault ``eco2_old_clear`` of the ECO 2 configuration and as the fault of
+``make formal-eco2-fault``. The other alterations were made outside the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +769,26 @@ made outside it.
      - the partition netlist with the output buffer of ``eb_data[5]`` replaced
        by an inverter (``--partition-netlist``)
      - fails at seeds 1 and 2 in both views: no line arrives
+   * - ECO 2 clear in the bench (``dcs``, ``backpressure``)
+     - the release 2.0 rule in the patched ``dsirx_dcs_config`` (fault
+       ``eco2_old_clear``)
+     - caught by ``backpressure`` (2 errors)
+   * - ECO 2 model self-test
+     - ``clear_rule`` gives the release 2.0 rule
+     - 4 failures: parameters 0x02 and 0xFE, on the status step and through a
+       DCS write
+   * - ``make formal-eco2``
+     - the release 2.0 rule (``make formal-eco2-fault``)
+     - ``row_10`` fails, the other two hold
+   * - ``make formal-eco2-fault``
+     - a patch that only swaps the two terms of ``overflow_clear``
+     - fails: the proof passes where a failure is expected
+   * - ``make formal-eco2-fault``
+     - a patch in which only bit 1 clears the sticky bits
+     - fails: ``row_x1`` fails instead of ``row_10``
+   * - ``make eco2-sources``
+     - a copy of the status patch whose hunk needs an offset of two lines
+     - fails with "does not apply cleanly" and leaves no copy
 
 Own checks
 ----------
