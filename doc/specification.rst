@@ -1117,12 +1117,19 @@ nets. That count is the ECO's goal on nets rerouted.
 
 Routing (stage ``eco2_route``, ``flow/scripts/eco_spare_route.tcl``) runs in a
 scratch session on the mapped DEF. Every other net, the clock nets included,
-has its wires turned into special wiring of its own, shape by shape, so that
-the detailed router can neither move nor reroute it. Only the patch nets are
-routed, on M2 and M3. Their wires are written out opcode by opcode and encoded
-into the mapped database in the final stage (``flow/scripts/eco_final.tcl``),
-which then writes the final database, netlist, SPEF and DEF. The GDS is merged
-from that DEF. Cells and fill are the base's, so nothing is placed or filled.
+is made special, so that the detailed router can neither move nor reroute it,
+and its wires become routing obstructions, shape by shape. Only the patch nets
+are routed, on M2 and M3. Their wires are written out opcode by opcode and
+encoded into the mapped database in the final stage
+(``flow/scripts/eco_final.tcl``), which then writes the final database,
+netlist, SPEF and DEF. The GDS is merged from that DEF. Cells and fill are the
+base's, so nothing is placed or filled.
+
+The held wires are obstructions and not special wiring of their own nets,
+because the router holds special wiring to the minimum spacing only. Kept as
+special wiring, the patch came out with three M3 corner spacing violations
+against held wires in trial e3 and two in trial e4, which sign-off's routing
+and DRC checks found and the router did not.
 
 We splice into the database and not into the DEF for two reasons. The scratch
 session cannot start from the base's database, because the detailed router

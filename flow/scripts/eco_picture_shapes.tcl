@@ -14,6 +14,7 @@ put_box die [$block getDieArea]
 
 # The map's spares and gates, read from the committed map.
 set used {}
+set stacked [dict create]
 set patch_nets {}
 foreach line [split [string trim [exec cat $::env(ECO_MAP)]] "\n"] {
   set fields [split $line "\t"]
@@ -43,10 +44,13 @@ foreach inst [$block getInsts] {
     continue
   }
   put_box $kind [$inst getBBox]
+  # Labels of gates in one group are stacked, so that they stay readable.
   if {$kind eq "used"} {
     set box [$inst getBBox]
-    puts $file [format "label %.3f %.3f %s" [expr {[$box xMin] / $dbu}] [expr {[$box yMax] / $dbu + 1.5}] \
-      [dict get $labels $name]]
+    set group [lindex [split $name _] 1]
+    dict incr stacked $group
+    puts $file [format "label %.3f %.3f %s" [expr {[$box xMin] / $dbu}] \
+      [expr {[$box yMax] / $dbu + 1.5 + 3.0 * ([dict get $stacked $group] - 1)}] [dict get $labels $name]]
   }
 }
 

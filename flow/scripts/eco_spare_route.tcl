@@ -11,9 +11,11 @@ set patch_nets [split [string trim [exec cat $build/eco2_nets.txt]] "\n"]
 
 # HELD NETS
 # The detailed router rips up and reroutes neighbouring nets, clock trunks
-# included, even when their wires are marked fixed. Special wiring it leaves
-# alone, so every net outside the patch has its wires turned into special
-# shapes of its own, segment by segment and via by via.
+# included, even when their wires are marked fixed. So every net outside the
+# patch is made special, which the router never routes, and its wires are
+# turned into routing obstructions, segment by segment and via by via. Kept
+# as special wiring instead, they were held to the minimum spacing only, and
+# the patch came out with M2 and M3 corner spacing violations against them.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -28,7 +30,6 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set special_wire [odb::dbSWire_create $net ROUTED]
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
@@ -39,9 +40,14 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne "NULL"} {
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {[$point x] + [$box xMin]}] \
+              [expr {[$point y] + [$box yMin]}] [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]
+          }
+        }
       } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
       incr held_shapes
     }
