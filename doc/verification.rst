@@ -789,6 +789,25 @@ repository.
    * - ``make eco2-sources``
      - a copy of the status patch whose hunk needs an offset of two lines
      - fails with "does not apply cleanly" and leaves no copy
+   * - ECO 2 map stage (``make eco2-map-fault``)
+     - a gate patch that asks for an AND2x2, which no spare group carries
+       (``tests/faults/eco2/no_spare_type.tsv``)
+     - stops with "gate overflow_clear: no free AND2x2 spare within 30 um of
+       (45.0, 91.0)"
+   * - own check ``spares`` with a map (``make checks-selftest``)
+     - a map that disagrees with a layout in which two spares are used
+       (``tests/faults/spares/use_spares.tcl``): a pin on another net, a wrong
+       cell type, a pin the cell lacks, an output the map leaves open, a
+       missing instance and a tie cell
+     - fails, with one line for each disagreement
+   * - own check ``spares`` with a map
+     - the same layout with a map that leaves out the used buffer
+     - fails: ``spare_g035_buf/A is not on the group's tie nets ..., and the
+       map does not name it``
+   * - own check ``spares`` with a map
+     - a map with an unparsed line, a map without its column header, and a
+       used spare without its do-not-touch flag and not fixed
+     - each fails on its own line
 
 Own checks
 ----------
@@ -803,3 +822,17 @@ utilisation, and the spare groups' count, mix, registers and spread.
 fail. The spare check fails on a database without spares (every ``spare_*``
 cell removed), on one group planted with a fault against each of its eight
 rules, and on a missing database.
+
+On a top with a metal-only change the spare check reads the committed map
+(``CHECKS_SPARES_MAP``, ``eco/dsirx_top_eco2.map`` for ECO 2). Every spare that
+the map names must have each signal pin on the map's net, its cell type,
+its place fixed and its do-not-touch flag. Every other spare is judged as
+before, and the count, share and spread are given for the free spares alone.
+The mix rule stays per group, with the used spares counted in their groups.
+``make checks-selftest`` runs six cases of the map on a copy of the placed top
+with two spares used: the map that agrees passes, and the five faults in the
+table above fail. On t21's databases, with the self-test's slvt fault
+mended (it now clears the spares' do-not-touch flag before the
+swap, which release 2.0's flag had stopped), all 21 cases gave the expected
+result. The check does not compare a used spare's place with the base (the
+frozen goal cells_moved does) or its distance with the map's.

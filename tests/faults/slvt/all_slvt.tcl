@@ -8,6 +8,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set master [$db findMaster $twin]
+  # Spare gates are marked do-not-touch, which forbids the swap.
+  $inst setDoNotTouch 0
   if {$master ne "NULL" && [$inst swapMaster $master]} {
     incr swapped
   }

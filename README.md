@@ -129,6 +129,35 @@ is rebuilt from its tag: `git checkout v1.2`, then `make -j2 signoff` and
 (`flow/scripts/eco_cones.py`, `flow/scripts/eco_top.tcl`) stay for a later
 functional change.
 
+## ECO 2 (release 2.1)
+
+ECO 2 gives the status clear (DCS 0xB1) a second bit: a write with bits 1:0
+= 10 clears the sticky `sts_overflow` bits and leaves the error counters
+counting (interface specification, Status clear). It is made in metal alone
+on release 2.0.1's routed top. Every cell of the base stays where it is, fill
+included, and the partition does not change. The RTL change is a set of
+patches in `eco/` that make applies to a copy of the frozen RTL, bench and
+model, so HEAD still builds release 2.0.1's base (specification, ECO 2 and
+ECO 2 layout).
+
+The gate patch (`eco/eco2_gates.tsv`) is written by hand in the spare
+groups' cell types. Stage `eco2_map` maps it onto the nearest free spares and
+checks the map against the committed `eco/dsirx_top_eco2.map`. Stage
+`eco2_route` routes only the 20 nets whose pins changed, on M2 and M3, with
+every other net held. Stage `6_final` of `build/dsirx_top_eco2` takes their
+wiring into the mapped database. Repair, resizing and legalisation do not
+run.
+
+| gate | cell | spare | distance (um) | nets |
+|---|---|---|---|---|
+| `write_select` | NOR2x1 | `spare_g043_nor2_0` | 7.2 | `u_dcs_config/_473_` (write, inverted), `u_dcs_config/_011_` (select 8, inverted) to `eco2_write_select` |
+| `clear_bits` | NAND2x1 | `spare_g043_nand2_0` | 13.7 | `u_dcs_config/_152_`, `_151_` (parameter bits 24 and 25, inverted) to `eco2_clear_bits` |
+| `overflow_clear` | NAND2x1 | `spare_g043_nand2_1` | 3.7 | `eco2_write_select`, `eco2_clear_bits` to `eco2_overflow_clear_n0` |
+| `repeat_1` to `repeat_5` | BUFx4 | `spare_g044_buf`, `g046`, `g048`, `g049`, `g050` | 0.4 to 1.2 | `eco2_overflow_clear_n0` to `n5`, across the SRAM row |
+| loads | | | | pin A2 of `u_status/_517_`, `_519_`, `_521_`, `_826_` (the sticky bits' AO21) moves to `eco2_overflow_clear_n5` |
+
+<img src="runs/dsirx_top_eco2_patch.png" alt="ECO 2: used spares and the patch's wires (run RUN23)" width="640">
+
 ## Releases
 
 | release | commit | sign-off run | verdict | open |
@@ -206,13 +235,14 @@ are counted apart. Sign-off times them.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `trio/`, `top/` |
+| `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `trio/`, `top/`, frozen at release 2.0 |
+| `eco/` | ECO 2: patches of the RTL, bench and model, the gate patch and the committed map of its spares |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and Murphi models of the deskew protocol |
 | `flow/` | constraints, synthesis settings and the physical stages |
 | `checks/` | the project's own checks (four-state, scan shift, Gray buses, clocks, flat timing, SLVT, utilisation, spare cells) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `formal/` | the formal proofs of the status clear and of the events that can meet it |
+| `formal/` | the formal proofs of the status clear, of the events that can meet it, and of ECO 2's clear |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | test cases and planted faults |
@@ -229,15 +259,20 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make bench      the testbench at both levels under sign-off
     make formal-status  the formal proof of the status clear (and formal-status-fault, its planted fault)
     make formal-events  the formal proof of the events at a status clear (and formal-events-fault)
+    make formal-eco2    the formal proof of ECO 2's clear on the patched RTL (and formal-eco2-fault)
+    make ci-eco2-function  bench, coverage, mutants and planted fault of ECO 2 under sign-off
     make synth      synthesis of both levels
     make physical   floorplan to detailed placement of both levels
     make model      reference model self-test and Murphi models
-    make signoff    every level to GDS, sign-off at both levels and the own checks
-    make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make signoff    every level to GDS and ECO 2, sign-off of all three and the own checks on both tops
+    make eco2-reports  ECO 2 alone on the base's final top, with its layer comparison and pictures
+    make eco2-map-fault  the map stage on a gate patch that no spare can serve, which must stop it
+    make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the top with ECO 2
     make handoff-check  each hand-off SDC read in a fresh session
     make digests    the digest of every stage database, to compare a rebuild with runs/digests_t19.txt
-    make maxskew    the maximum-skew workload on the RTL and the routed netlists
-    make saturation-clear  a saturated counter at a clearing edge, on RTL
+    make maxskew    the maximum-skew workload on the RTL and the base's routed netlists
+    make eco2-maxskew  the same on the patched RTL, the partition and the top with ECO 2
+    make saturation-clear  a saturated counter at a clearing edge, on RTL (eco2-saturation on the patched RTL)
 
 The test command is `make test`, which took 17 min in a dry run of CI on a
 clean clone of `742a3a8` with an empty home folder. `make -j2 signoff
