@@ -240,7 +240,9 @@ formal harnesses and the sign-off command's help.
        and clock wires move under +6 ps of hold at FF with no repair allowed.
      - high
      - In a scratch session every net whose pins do not change is made
-       special with its own shapes, only the patch's nets are routed, and
+       special and its wires become routing obstructions, shape by shape
+       (kept as special wiring, they gave corner spacing violations in
+       trials e3 and e4), only the patch's nets are routed, and
        their wiring is taken back into the patched database. The goal is the
        counted list of the patch's nets (20).
      - Sign-off of ``dsirx_top_eco2``: ``frozen`` with ``base_layers``,

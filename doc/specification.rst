@@ -1139,10 +1139,36 @@ their last segment, which turned +6 ps of hold at FF into -34 ps on the SRAM
 data pins in trial e3.
 
 Repair, resizing and legalisation do not run. The new path needs no mending:
-its setup slack at SS is +179 ps and its hold slack at FF +275 ps.
+in run t23 its setup slack at SS is +175.9 ps and its hold slack at FF
++272.8 ps (``build/dsirx_top_eco2/reports/eco2_path_*``).
 
 The masks that change are those of the patch's nets: M1, V1, M2, V2 and M3,
 and V3 and M4 where the old wires of three patch nets are removed. M1
 changes because a VIA12's M1 enclosure (18 by 22 nm) reaches past the end of
-a cell's pin where the via sits near that end. Every layer below M1 and V4, M5 and above are the base's. The
+a cell's pin where the via sits near that end, so the aim of keeping M1 is not
+met. Every layer below M1 and V4, M5 and above are the base's. The
 ``[frozen]`` table holds V4 and up.
+
+The sign-off configuration ``signoff/dsirx_top_eco2.toml`` takes the top's
+limits, compares the final netlist with the patched RTL's synthesis, keeps
+the start database's base layers, ports, pins, pin order, outline and clock
+tree with the held layers, and has these goals of its own. The figures are
+those of run t23; run t24 gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - run t23
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0
+     - 0 each
+   * - ``nets_rerouted``
+     - at most 20, the patch's own nets counted from the map
+     - 20
+   * - changed masks (layer comparison of the GDS with the base's)
+     - the fewest that the patch needs; M1 and M6 and above kept
+     - M1, V1, M2, V2, M3; V3 and M4 by removals only
+       (``runs/dsirx_top_eco2_layers.rpt``)

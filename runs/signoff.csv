@@ -13,6 +13,20 @@ dsirx_top,setup_slack_ns,0.058969
 dsirx_top,synth_cells,8489
 dsirx_top,timed_endpoints,8406
 dsirx_top,wire_length_um,188684
+dsirx_top_eco2,bench_trio_gbps,13.716
+dsirx_top_eco2,cell_area_um2,1800.03
+dsirx_top_eco2,core_area_um2,38505.2
+dsirx_top_eco2,die_area_um2,40480.6
+dsirx_top_eco2,excepted_endpoints,36
+dsirx_top_eco2,exceptions,7
+dsirx_top_eco2,hold_slack_ns,0.006295
+dsirx_top_eco2,max_delays_ns,0.7
+dsirx_top_eco2,period_ns,1
+dsirx_top_eco2,power_mw,81.1132
+dsirx_top_eco2,setup_slack_ns,0.058965
+dsirx_top_eco2,synth_cells,8488
+dsirx_top_eco2,timed_endpoints,8406
+dsirx_top_eco2,wire_length_um,189203
 dsirx_trio,bench_trio_gbps,13.716
 dsirx_trio,cell_area_um2,2015.38
 dsirx_trio,core_area_um2,2881.94

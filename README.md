@@ -11,36 +11,46 @@ and takes its configuration from DCS long writes in the stream.
 
 <img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t19)" width="640">
 
-**Status: signed off, release 2.0.1.** Release 2.0 is the base revision that
-carries spare cells at both levels, so that a later fix can be made in metal
-alone, and release 1.2's status clear in its RTL (a clear keeps the events of
+**Status: signed off, release 2.1.** Release 2.1 (commit `51df291`, tag
+`v2.1`) is release 2.0.1's partition and the top with ECO 2: the status clear
+(DCS 0xB1) gains a second bit that clears the sticky overflow bits alone,
+made in metal alone on the spares of release 2.0.1's routed top (section ECO 2
+below). Release 2.0 is the base revision that carries spare cells at both
+levels and release 1.2's status clear in its RTL (a clear keeps the events of
 its own edge, interface specification, Status clear). The RTL is frozen for
-2.0 at commit `48717bb`. Release 2.0.1 (commit `c2ef297`) changes only the
-placement stage's mirroring pass, so that two clean builds give the same
-layout, and its layout is release 2.0's.
+2.0 at commit `48717bb`, and ECO 2's RTL change is a patch in `eco/` over it.
+Release 2.0.1 (commit `c2ef297`) changed only the placement stage's mirroring
+pass, so that two clean builds give the same layout, and its layout is
+release 2.0's.
 
-The figures below come from run t19, one `make signoff` on a clean clone of
-commit `c17e24a` with an empty build folder, which is release 2.0. It exited
-with status 0 in 2 h 23 min: the partition gave SIGNOFF PASS with 27 checks
-and the top SIGNOFF PASS with 30, and all eight of the project's own checks
-passed. `signoff/pending` is empty. Runs t21 and t22, two clean builds of
-commit `c2ef297` side by side, gave the same stage digests as t19 at every
-stage of both levels, and the same sign-off verdicts, figures and own check
-reports, so every figure of t19 holds for release 2.0.1. The thinnest margins
-are hold at FF (+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat),
-the partition's data pin slew (311.5 ps at SS against 320 ps) and the top's
-port register offset (39.8 ps at SS against 50 ps).
+Run t23, one `make -j2 signoff THREADS=8 SIGNOFF_CORES=8` on a clean clone of
+commit `51df291` with an empty build folder, exited with status 0 in 1 h 51
+min. The partition gave SIGNOFF PASS with 27 checks, the base top SIGNOFF
+PASS with 30 and the top with ECO 2 SIGNOFF PASS with 31, its frozen check
+and the ECO's goals among them (no cell added, removed, moved or resized; 20
+nets rerouted, at most 20). All eight of the project's own checks passed on
+the base top and on the top with ECO 2. The release runs of all three
+configurations gave SIGNOFF PASS (`runs/release.txt`). `signoff/pending` is
+empty. Run t24, a second clean build beside t23, gave the same stage digests
+at every stage, the ECO's included, and every base stage equals
+`runs/digests_t19.txt`, so the base figures below, from run t19 (commit
+`c17e24a`, release 2.0), hold for release 2.1's partition and base top. The
+top with ECO 2 differs from the base top by 0.004 ps of sign-off setup slack
+at SS and 0.001 ps of hold slack at FF. The thinnest margins are hold at FF
+(+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat, with or without
+ECO 2), the partition's data pin slew (311.5 ps at SS against 320 ps) and the
+top's port register offset (39.8 ps at SS against 50 ps).
 
 Two clean builds give the same DEF and guides at every stage of both levels,
-the final database with fill included: t21 and t22 matched each other and
-`runs/digests_t19.txt` line for line. At release 2.0, builds t19 and t20
-differed in one register's orientation at the top's `4_place`, because the
-placer's `optimize_mirroring` visits nets of equal length in an order taken
-from a table hashed on memory addresses. The placement stage now applies the
-same rule in a fixed order, nets of equal length by name
-(`flow/scripts/detail_place.tcl`), and gives t19's placed databases exactly.
-A database's own bytes differ between runs in content that no design view
-shows, so `make digests` compares DEFs.
+the final database with fill included: t21 and t22, and again t23 and t24,
+matched each other and `runs/digests_t19.txt` line for line. At release 2.0,
+builds t19 and t20 differed in one register's orientation at the top's
+`4_place`, because the placer's `optimize_mirroring` visits nets of equal
+length in an order taken from a table hashed on memory addresses. The
+placement stage now applies the same rule in a fixed order, nets of equal
+length by name (`flow/scripts/detail_place.tcl`), and gives t19's placed
+databases exactly. A database's own bytes differ between runs in content that
+no design view shows, so `make digests` compares DEFs.
 
 ## Targets and results
 
@@ -73,6 +83,7 @@ shows, so `make digests` compares DEFs.
 | final utilisation with and without spares | | partition 70.4% and 69.5%, top 53.9% and 53.7% | t19 |
 | power, top with four partitions | | 81.1 mW | t19 |
 | maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t19 and t21 netlists |
+| maximum skew with ECO 2, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew_eco2.txt` | t23 netlists, patched RTL |
 | cells, all levels | 93,000 planned | 51,986 (4 x 11,146 + 7,402 logic cells, spares aside) | t19 |
 
 Runs are described in `runs/runs.rst`, and each figure comes from the commit
@@ -156,12 +167,59 @@ run.
 | `repeat_1` to `repeat_5` | BUFx4 | `spare_g044_buf`, `g046`, `g048`, `g049`, `g050` | 0.4 to 1.2 | `eco2_overflow_clear_n0` to `n5`, across the SRAM row |
 | loads | | | | pin A2 of `u_status/_517_`, `_519_`, `_521_`, `_826_` (the sticky bits' AO21) moves to `eco2_overflow_clear_n5` |
 
-<img src="runs/dsirx_top_eco2_patch.png" alt="ECO 2: used spares and the patch's wires (run RUN23)" width="640">
+<img src="runs/dsirx_top_eco2_patch.png" alt="ECO 2: used spares and the patch's wires (run t23)" width="640">
+
+The picture shows the patched area: the used spares in green, the new nets in
+red and the source, load and tie nets that were rerouted in orange, over the
+SRAMs in blue. It is written by `make eco2-reports`
+(`flow/scripts/eco_picture_shapes.tcl`, `flow/scripts/eco_picture.py`).
+
+| ECO 2 figure | goal | run t23 (t24 the same) |
+|---|---|---|
+| cells added, removed, moved, resized (sign-off `frozen`) | 0 each | 0 each |
+| nets rerouted (sign-off `frozen`) | at most the patch's own nets, 20 | 20 |
+| held layers and views (`[frozen]`: base layers, ports, pins, pin order, outline, clock tree; V4 to V9 and Pad) | unchanged | 18 of 18 held |
+| equivalence with the patched RTL's synthesis (sign-off `equiv`) | equivalent | passed |
+| new path, setup at SS and hold at FF (`reports/eco2_path_*`) | met | +175.9 ps, +272.8 ps |
+| top, sign-off setup at SS and hold at FF | met | +58.965 ps, +6.295 ps (base +58.969, +6.296) |
+| spares check on the ECO top | map agrees with the layout | 8 of 8 mapped spares agree; 626 free spare cells, 4.85% of 12,913 placed; spread 22.84 um |
+| changed masks (`runs/dsirx_top_eco2_layers.rpt`) | the fewest that the patch needs; M1 and M6 and above kept | M1, V1, M2, V2, M3, and V3 and M4 (removals only); M6 and above and every layer below M1 unchanged |
+
+M1 changes by 23 added and 8 removed shapes, 0.004 um2 and 0.001 um2 in all:
+a VIA12's M1 enclosure reaches past the end of a cell pin where the router
+puts the via near that end, and the removed tie wires had such enclosures too.
+That aim of the specification (ECO 2 layout) is not met; see Known weaknesses. V3 and M4
+change only where the old wires of three patch nets were removed.
+
+## Known weaknesses
+
+- ECO 2 changes M1 (23 shapes added, 8 removed), where the aim was to keep it:
+  a VIA12's M1 enclosure reaches past a pin's end where the router puts the
+  via near that end. The patch's routing was not given a rule that keeps vias
+  within the pins' M1 shapes, and no such run was tried.
+- The ECO's mutant draw leaves two survivors (`doc/verification.rst`, ECO 2
+  results): bit 4 of `sts_header_errors`' saturation constant, which only the
+  long run `make eco2-saturation` outside CI catches, and an address bit of
+  one line-buffer bank, remapped alike for reads and writes, which no port
+  shows.
+- The spares check compares the map's cells, nets and flags with the layout,
+  not the distances that the map records.
+- The own check `flattiming` writes its timing reports into
+  `build/dsirx_top/reports` for the ECO top too, so a later run on the base
+  top overwrites them; its figures go to `build/checks_eco2`.
+- The ECO stage cannot start its routing session from the base's database
+  (the detailed router crashes while it replaces the stored access points),
+  so it starts from the DEF and splices the patch's wires into the database.
+- `make eco2-maxskew` writes no commit on its header line, since it runs on
+  the patched copy of the sources, which is not a git checkout
+  (`runs/maxskew_eco2.txt` names it in a line added above).
+- CI now takes about 27 minutes (dry run on a clean clone of `51df291`).
 
 ## Releases
 
 | release | commit | sign-off run | verdict | open |
 |---|---|---|---|---|
+| 2.1 (tag `v2.1`) | `51df291` | t23 (t24 the same at every stage; base stages equal to t19) | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on all three; hand-off check exact; maximum skew with ECO 2 36 of 36 (`runs/release.txt`); changed masks M1, V1, M2, V2, M3, V3, M4 (`runs/dsirx_top_eco2_layers.rpt`) | M1 changed (see Known weaknesses) |
 | 2.0.1 (tag `v2.0.1`) | `c2ef297` | t21 (t22 the same at every stage, and both equal to t19) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | none |
 | 2.0 (tag `v2.0`) | `c17e24a` | t19 (t20 the same but one register's orientation at the top's `4_place`) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | the top's `4_place` differs by one register's orientation between two clean builds |
 | 1.2 (tag `v1.2`) | `1611de5` | t14 | SIGNOFF PASS on the partition, the frozen top and the top with ECO 1, every own check passed on both tops; release verdicts PASS on all three (`runs/release.txt`) | none |
@@ -171,27 +229,30 @@ run.
 Each release was built with `make signoff`, `make handoff` and `signoff run
 --release` on every configuration, from a clean checkout of its commit.
 Release 1.2 shipped the top with ECO 1; its frozen top was signed off in the
-same run and was the database that ECO 1 started from. Release 2.0.1's final
-databases, fill included, which equal release 2.0's, are the base that a
-metal-only change starts from.
+same run and was the database that ECO 1 started from. Release 2.1 ships the
+top with ECO 2; its base top was signed off in the same run and is the
+database that ECO 2 started from. Release 2.0.1's final databases, fill
+included, which equal release 2.0's and release 2.1's base, are the base that
+a metal-only change starts from.
 
 ## Hand-off views
 
-`make handoff` writes the views of the partition and of the top into
-`build/handoff` from the final databases of run t21 (release 2.0.1, the same
-layout as t19), and then runs
-`make handoff-check`. It rebuilds no database, so the views are those of the
-layout that sign-off read. `SHA256SUMS` lists every file.
+`make handoff` writes the views of the partition and of the top with ECO 2
+into `build/handoff` from the final databases of run t23 (release 2.1; the
+partition's layout is t19's), and then runs `make handoff-check`. It rebuilds
+no database, so the views are those of the layout that sign-off read. The top's
+files keep the name `dsirx_top`, since ECO 2 changes no port. `SHA256SUMS`
+lists every file.
 
-| view | `dsirx_trio` | `dsirx_top` | corners | run |
+| view | `dsirx_trio` | `dsirx_top` (with ECO 2) | corners | layout of run (partition, top) |
 |---|---|---|---|---|
-| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t19 |
-| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t19 |
-| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t19 |
-| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t19 |
-| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t19 |
-| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19 |
-| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19 |
+| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t19, t23 |
+| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t19, t23 |
+| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t19, t23 |
+| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t19, t23 |
+| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t19, t23 |
+| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19, t23 |
+| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19, t23 |
 
 Each Liberty view is written by `write_timing_model` in a session that loads
 its own corner only, from the routed database and its extracted parasitics,
@@ -222,8 +283,9 @@ any message while the SDC is read, on a line that names a file or the
 environment, on any `check_setup` finding other than inputs and endpoints that
 a `set_max_delay` bounds, and on a worst setup or hold slack more than 1 ps
 from what the project SDC gives in the same kind of session. On the
-databases of runs t19 and t21 every SDC passed, and each gave the project SDC's worst
-setup and hold slack exactly (`runs/release.txt`).
+databases of runs t19 and t21, and of t23 with the top with ECO 2, every SDC
+passed, and each gave the project SDC's worst setup and hold slack exactly
+(`runs/release.txt`).
 
 In scan shift mode, `scan_en` holds every clock gate's test enable high, and
 the kit's ICG view then passes no rising edge in OpenSTA. The registers behind
@@ -274,9 +336,10 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make eco2-maxskew  the same on the patched RTL, the partition and the top with ECO 2
     make saturation-clear  a saturated counter at a clearing edge, on RTL (eco2-saturation on the patched RTL)
 
-The test command is `make test`, which took 17 min in a dry run of CI on a
-clean clone of `742a3a8` with an empty home folder. `make -j2 signoff
-THREADS=8 SIGNOFF_CORES=8` took 1 h 43 min in run t21 (2 h 23 min in t19,
-each beside a second build) and runs outside CI, as do the hand-off views and
-the long bench runs. `make signoff` fails unless
-both levels give SIGNOFF PASS and every own check passes.
+The test command is `make test`, which took 27 min in a dry run of CI on a
+clean clone of `51df291` with an empty home folder. `make -j2 signoff
+THREADS=8 SIGNOFF_CORES=8` took 1 h 51 min in run t23, beside a second build
+(1 h 43 min in t21 before ECO 2, 2 h 23 min in t19), and runs outside CI, as
+do the hand-off views and the long bench runs. `make signoff` fails unless
+the partition, the base top and the top with ECO 2 give SIGNOFF PASS and every
+own check passes on both tops.
