@@ -57,6 +57,12 @@ module dsirx_trio
   );
 
   assign pipeline_reset = !rclk_reset_n;
+
+  // A core reset also empties the stages between the aligner and the EB, so
+  // that no entry of a burst that rose before it is written after the hold.
+  logic burst_reset;
+
+  assign burst_reset = pipeline_reset || !core_running;
   assign eb_reset = read_hold;
 
   // CAPTURE AND DECODE
@@ -138,7 +144,7 @@ module dsirx_trio
   logic [1:0] mapped_start;
 
   always_ff @(posedge rclk) begin
-    mapped_valid <= pipeline_reset ? 2'b00 : {mapped_valid[0], aligned_valid};
+    mapped_valid <= burst_reset ? 2'b00 : {mapped_valid[0], aligned_valid};
     mapped_start <= {mapped_start[0], aligned_start};
   end
 
@@ -152,7 +158,7 @@ module dsirx_trio
 
   dsirx_trio_descrambler u_descrambler (
     .rclk(rclk),
-    .reset(pipeline_reset),
+    .reset(burst_reset),
     .cfg_scramble_en(cfg_scramble_en),
     .entry_valid(mapped_valid[1]),
     .entry_start(mapped_start[1]),
@@ -183,7 +189,7 @@ module dsirx_trio
 
   dsirx_trio_header u_header (
     .rclk(rclk),
-    .reset(pipeline_reset),
+    .reset(burst_reset),
     .in_valid(framed_valid),
     .in_start(framed_start),
     .in_data_a(framed_data_a),

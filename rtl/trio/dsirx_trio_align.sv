@@ -2,7 +2,7 @@
 module dsirx_trio_align (
   input  logic        rclk,
   input  logic        reset,
-  input  logic        core_running,   // core reset seen released
+  input  logic        core_running,   // core reset released
   input  logic [41:0] symbol,
   input  logic [13:0] symbol_error,
   input  logic        active,
@@ -79,10 +79,12 @@ module dsirx_trio_align (
   // LOCK
   // The search runs from the cycle after fe_active rises, so every window
   // holds burst symbols only; the preamble keeps the first sync word later.
-  // A burst that rose while the core reset was held is dropped. The check
-  // comes one cycle after the rise, which takes a burst rising at the first
-  // rclk edge after the release and drops one rising two edges before it.
+  // A burst in progress while the core reset is low is dropped to its end.
+  // The first check comes one cycle after the rise, which takes a burst
+  // rising at the first rclk edge after the release and drops one rising two
+  // edges before it.
   logic       rising;
+  logic       match_early;
   logic       searching;
   logic       locked;
   logic [3:0] lock_offset;
@@ -93,12 +95,17 @@ module dsirx_trio_align (
   logic [3:0] lock_window_offset;
 
   assign rising = active && !active_previous;
+  assign match_early = |match[6:0];
 
   always_ff @(posedge rclk) begin
     lock_start <= 1'b0;
     lock_cut_a <= 1'b0;
     lock_cut_b <= 1'b0;
     if (reset) begin
+      searching <= 1'b0;
+      locked <= 1'b0;
+      lock_valid <= 1'b0;
+    end else if ((searching || locked) && !core_running) begin
       searching <= 1'b0;
       locked <= 1'b0;
       lock_valid <= 1'b0;
@@ -112,16 +119,21 @@ module dsirx_trio_align (
       end
     end else if (searching) begin
       lock_window_offset <= match_offset;
-      if (!active || !core_running) begin
-        searching <= 1'b0;
-        lock_valid <= 1'b0;
-      end else if (match_any) begin
+      if (active && match_any) begin
         searching <= 1'b0;
         locked <= 1'b1;
         lock_offset <= match_offset;
         lock_valid <= 1'b1;
         lock_start <= 1'b1;
+      end else if (!active && match_early) begin
+        // A first sync word that ended at symbol 7 or later of the last
+        // active cycle is whole only now. It is the burst's only entry.
+        searching <= 1'b0;
+        lock_valid <= 1'b1;
+        lock_start <= 1'b1;
+        lock_cut_b <= 1'b1;
       end else begin
+        searching <= active;
         lock_valid <= 1'b0;
       end
     end else begin
@@ -153,7 +165,7 @@ module dsirx_trio_align (
     end
     word_a_error <= (|error_a) || lock_cut_a;
     word_b_error <= (|error_b) || lock_cut_b;
-    entry_valid <= lock_valid && !reset;
+    entry_valid <= lock_valid && !reset && core_running;
     entry_start <= lock_start && !reset;
   end
 

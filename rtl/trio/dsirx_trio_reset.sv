@@ -5,7 +5,7 @@ module dsirx_trio_reset (
   input  logic core_clk,
   input  logic rst_core_n,
   output logic rclk_reset_n,  // rclk: receive pipeline reset
-  output logic core_running,  // rclk: core reset seen released
+  output logic core_running,  // rclk: core reset released
   output logic write_hold,    // rclk: write side held
   output logic read_hold,     // core_clk: read side held
   output logic read_hold_next
@@ -27,12 +27,14 @@ module dsirx_trio_reset (
   );
 
   // BURST START RULE
-  // Without the stretch below, so that a burst rising just after the core
-  // reset is released is still taken.
-  dsirx_sync u_core_running (
+  // The core reset port has a synchroniser of its own on rclk. It clears at
+  // once, so a pulse of any width reaches the burst in progress, and it
+  // releases two rclk edges after the port, without the stretch below, so
+  // that a burst rising just after the release is still taken.
+  dsirx_reset_sync u_core_rclk_reset_sync (
     .clk(rclk),
-    .d(core_reset_n),
-    .q(core_running)
+    .rst_n(rst_core_n),
+    .rst_sync_n(core_running)
   );
 
   // CORE RESET TOWARDS RCLK
