@@ -228,10 +228,12 @@ counter and sticky bit to zero, whatever is counted at the same edge.
      - lines dropped: no free slot, an aborted burst, a payload length error
    * - ``sts_crc_errors``
      - 16
-     - long packets whose payload CRC or length is wrong
+     - long packets whose payload CRC or length is wrong, and short packets
+       followed by data words before the next sync word
    * - ``sts_header_errors``
      - 16
-     - packets with no good header copy on some trio
+     - packets with no good header copy on some trio, or whose header copies
+       are cut by a sync or end word or lack their second sync word
    * - ``sts_deskew_errors``
      - 16
      - bursts aborted for skew, sync or header mismatch, early end, overflow or a trio reset
@@ -240,7 +242,8 @@ counter and sticky bit to zero, whatever is counted at the same edge.
      - sticky, bit K set when trio K's EB overflowed
    * - ``sts_busy``
      - 1
-     - a burst is being read (not sticky)
+     - high from the edge of a burst's first common read until the edge after
+       its end words are read or it is aborted (not sticky)
 
 When a line is both dropped and completed in one cycle (two slots), both
 counters increment. One packet with a CRC error that is also dropped counts in
@@ -395,7 +398,7 @@ Partition ports
      - 1
      - ``core_clk``
      - north
-     - the read side is held in reset
+     - the read side is held in reset (timing in the specification, Resets)
    * - ``cfg_scramble_en``
      - in
      - 1
@@ -407,7 +410,9 @@ Partition ports
      - 1
      - ``core_clk``
      - north
-     - this burst overflowed the EB (until the next burst start)
+     - this burst overflowed the EB. Set until the next burst's first entry is
+       written, and falls at the third ``core_clk`` edge after that write
+       (within four cycles)
    * - ``scan_en``
      - in
      - 1

@@ -116,8 +116,9 @@ Burst
 
 A burst on one trio is framed by ``fe_active``, which the front end raises
 before the first wire state of the burst and lowers after the last. The burst
-begins with at least 7 symbols of 3 (the preamble) and then the packets, and it
-ends with one or more post words. The first sync word of every burst has type 3.
+begins with at least 7 symbols of 3 (the preamble), counted from the transition
+between its first two wire states, and then the packets, and it ends with one or
+more post words. The first sync word of every burst has type 3.
 The preamble length is free, so the word boundary can fall at any of the 14
 symbol positions of a cycle.
 
@@ -131,11 +132,11 @@ unexpected control word, and the burst then ends. Before lock, coding errors are
 ignored, and between bursts the wire states are not looked at.
 
 A burst is taken only when its ``fe_active`` rise is seen while the partition's
-``rclk`` pipeline runs and the core side is seen released. The search starts in
-the cycle after the rise, so a burst whose ``fe_active`` rises at the first
-``rclk`` edge after either reset port is released is received, while a burst
-that rose two or more edges before the release is ignored to its end. A rise
-within one ``rclk`` cycle of the release may go either way.
+``rclk`` pipeline runs and the core side is seen released. Each burst is placed
+by the ``rclk`` edge that first samples its ``fe_active`` high. A burst sampled
+at the first edge after a reset port is released (the later port, when both were
+held) is received, one sampled at the last edge before the release may go either
+way, and one sampled at an earlier edge is ignored to its end.
 
 Packet
 ------
@@ -237,14 +238,17 @@ Data types
      - any
      - payload skipped and its CRC checked
 
-Each pixel packet is one line. RGB888 pixels are widened to 30 bits by
-repeating the two most significant bits of each component below it. RGB101010
-packing follows the DSI 30-bit packed pixel stream: four pixels of 30 bits are
-the 120 bits of 15 bytes, pixel 0 in bits 29:0 in the order R, G, B from the
-most significant bit, with bit 0 of the group in bit 0 of byte 0.
+Each pixel packet is one line. Bytes past the line's 720 line-buffer words are
+not written, and the bits of an incomplete last pixel are unspecified. RGB888
+pixels are widened to 30 bits by repeating the two most significant bits of each
+component below it. RGB101010 packing follows the DSI 30-bit packed pixel
+stream: four pixels of 30 bits are the 120 bits of 15 bytes, pixel 0 in bits
+29:0 in the order R, G, B from the most significant bit, with bit 0 of the group
+in bit 0 of byte 0.
 
 The line buffer holds two pixels a word, pixel 2j in bits 29:0 and pixel 2j+1
-in bits 61:32 of word j, bits 31:30 and 63:62 zero. A compressed line is stored
+in bits 61:32 of word j, bits 31:30 and 63:62 zero. Each 30-bit pixel holds R in
+bits 29:20, G in bits 19:10 and B in bits 9:0. A compressed line is stored
 as its bytes, byte b in bits 8(b mod 8)+7 : 8(b mod 8) of word b div 8.
 
 Elastic buffer
@@ -303,7 +307,7 @@ its entry pointer.
 
 Full is a fill of ``EB_ENTRIES`` entries as seen by the write side. A write into
 a full buffer is dropped, the rest of the burst is dropped and the partition's
-overflow status is set until the next burst starts.
+overflow status is set until the next burst's first entry is written.
 
 The write side sees the read pointer late but never early, so an entry that
 arrives while 2 x ``EB_ENTRIES`` words are unread is always dropped. With reads
@@ -314,7 +318,9 @@ the last wire state of its second word, and a dropped entry sets the overflow
 status at that edge. The partition's ``sts_overflow`` follows at the third
 ``core_clk`` edge after it and the top's ``sts_overflow`` bit at the fourth.
 One more cycle is allowed for the synchroniser, so the two are high within four
-and five ``core_clk`` cycles of the drop.
+and five ``core_clk`` cycles of the drop. The partition's ``sts_overflow`` falls
+at the third ``core_clk`` edge after the next burst's first entry is written
+(within four cycles).
 
 The read side reads one word per ``core_clk`` cycle in which ``eb_rd_en`` is
 high, and presents at its registered outputs the head word and its tag, the
@@ -337,7 +343,10 @@ the other domain through a plain two-stage synchroniser, so that assertion as
 well as release is synchronous in the domain that keeps running. Both pointers,
 their synchronised copies and the fill, full and overflow logic stay in reset
 until both domains have released their own resets and each side has seen the
-other's release.
+other's release. The partition's ``eb_reset`` shows the read side's hold. It
+rises at the first ``core_clk`` edge after ``rst_core_n`` falls and at the third
+after ``rst_rclk_n`` falls, and it falls within 15 ``core_clk`` cycles plus two
+``rclk`` periods after the later release.
 
 .. list-table::
    :header-rows: 1
@@ -345,19 +354,19 @@ other's release.
    * - reset
      - effect
    * - ``rst_rclkK_n`` (top) / ``rst_rclk_n`` (partition)
-     - clears trio K's receive pipeline and both sides of its EB. ``eb_reset``
-       is high while the read side is held. The top aborts a burst in progress
-       on all four trios and counts the line being written as dropped. Trio K
-       ignores ``fe_state`` until its reset is released and then waits for
-       ``fe_active`` to rise.
+     - clears trio K's receive pipeline and both sides of its EB. The top
+       aborts a burst in progress on all four trios and counts the line being
+       written as dropped. Trio K ignores ``fe_state`` until its reset is
+       released and then waits for ``fe_active`` to rise.
    * - ``rst_core_n``
      - clears the top and both sides of all four EBs. The ``rclk`` pipelines keep
-       running but write nothing until a burst starts (``fe_active`` rising)
-       after the release. ``lb_valid`` is low during reset and ``cfg_*`` and
-       ``sts_*`` return to their reset values.
+       running but write nothing until a burst is taken after the release
+       (see Burst). ``lb_valid``, ``cfg_*`` and ``sts_*`` take their
+       reset values at the first ``core_clk`` edge after the port falls.
 
-No port accepts a transfer while the logic behind it is in reset: ``lb_valid``
-is low and ``lb_ready`` is ignored while ``rst_core_n`` is held.
+No port accepts a transfer while the logic behind it is in reset. From the first
+``core_clk`` edge after ``rst_core_n`` falls until its release, ``lb_valid`` is
+low and ``lb_ready`` is ignored.
 
 Deskew and read enable
 ----------------------
@@ -385,7 +394,10 @@ to ``EB_ENTRIES`` - 16 words is therefore accepted and every skew beyond
 ``EB_ENTRIES`` - 8 words raises a deskew error. The band relies on the nominal
 ``rclk`` frequency. A burst skewed beyond the band counts one or two deskew
 errors, because the late trio's burst start can arrive after the flush and
-start a second wait, which expires in turn.
+start a second wait, which expires in turn. While a partition holds its EB in
+reset, every burst start that reaches the head of another EB is discarded with
+its burst, and the burst starts discarded by one flush count one deskew error
+together, so one burst can count up to three.
 
 A burst is aborted on any of these, and each counts one deskew error except the
 header case, which counts a header error:
@@ -393,12 +405,15 @@ header case, which counts a header error:
 - the wait timer expires while idle, or the four burst-start heads differ in type;
 - in a common read, the four words do not all have the same kind, or their sync
   types differ (an end word on some trios only is an early end);
-- at a packet start, a trio has no good header copy (header error), or the
-  headers taken from the four trios differ;
+- at a packet start, a trio has no good header copy or the header copies are
+  cut (header error), or the headers taken from the four trios differ;
 - an EB is empty while another holds more than ``EB_ENTRIES`` - 12 words;
 - a partition's ``sts_overflow`` rises, or a partition holds its EB in reset.
-  The overflow status stays high until that trio's next burst start, so only
-  its rising edge is a cause, once.
+  The overflow status stays high until the first entry of that trio's next
+  burst is written, so only its rising edge is a cause, once.
+
+Causes found in one cycle give one abort, which counts one deskew error for any
+deskew cause and a header error for the header case, so it can count both.
 
 On an abort every EB is flushed to the next burst start: each trio discards its
 current burst-start head if it has one, and the idle rule then discards every
@@ -422,10 +437,15 @@ bits 7:6 is ignored. A packet is long when bits 3:0 of the data type are 0x9 to
 0xE, as in DSI, and short otherwise. A short packet has no payload words.
 
 For each trio the top takes header copy 1 if its header-good tag is set, else
-copy 2 if its tag is set. The four headers taken must be equal. The payload
-follows the second header copy. If the payload ends (a sync or end word) before
-ceil((WC + 2) / 8) payload words, or continues past them, the packet counts a
-CRC error and a pixel line from it is dropped.
+copy 2 if its tag is set. The four headers taken must be equal. A packet with a
+sync or end word inside a header copy, or with any word other than a sync word
+where its second sync word belongs, counts a header error, and the burst is
+aborted if it has not ended.
+
+The payload follows the second header copy. If the payload ends (a sync or end
+word) before ceil((WC + 2) / 8) payload words, or continues past them, the
+packet counts a CRC error and a pixel line from it is dropped. Data words after
+a short packet, before the next sync word, count one CRC error.
 
 The payload CRC is computed over the WC payload bytes and compared with the two
 bytes after them. A mismatch counts a CRC error and touches nothing else: the
