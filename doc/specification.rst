@@ -136,7 +136,9 @@ A burst is taken only when its ``fe_active`` rise is seen while the partition's
 by the ``rclk`` edge that first samples its ``fe_active`` high. A burst sampled
 at the first edge after a reset port is released (the later port, when both were
 held) is received, one sampled at the last edge before the release may go either
-way, and one sampled at an earlier edge is ignored to its end.
+way, and one sampled at an earlier edge is ignored to its end. A
+``rst_core_n`` pulse of any width drops every burst that it finds in progress,
+searching or locked, to its end.
 
 Packet
 ------
