@@ -1,4 +1,4 @@
-# ECO 2 on the top of release 2.0.1, in metal alone. The base's scripts and
+# ECO 2 on the base's routed top, in metal alone. The base's scripts and
 # databases are left as they are. The patched RTL is synthesised again for
 # equivalence, the hand-written gate patch is mapped onto free spares of the
 # base's final database, only the patch's nets are routed, and the result is

@@ -2,7 +2,7 @@ include = "signoff/dsirx_top.limits.toml"
 design = "eco/dsirx_top_eco2.json"
 
 # LAYOUT
-# Release 2.0.1's routed top with ECO 2 made in metal on its spares, and the
+# The base's routed top with ECO 2 made in metal on its spares, and the
 # patched RTL's synthesis, which the equivalence check compares it with.
 [files]
 synth = "build/dsirx_top_eco2/synth/1_2_yosys.v"
@@ -148,35 +148,35 @@ reason = "static DCS setting, changed only between bursts, taken into rclk by a 
 
 [[mutants.keep]]
 module = "dsirx_clock_gate"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_reset_sync"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_sram_256x64"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_deskew"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_merge"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_payload_crc"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_line_buffer"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 [[mutants.keep]]
 module = "dsirx_trio"
-reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of release 2.0"
+reason = "unchanged by ECO 2, and judged with the whole design at the sign-off of the base top and the partition"
 
 # PLANTED FAULTS
 # The release 2.0 rule, in which only bit 0 clears the sticky bits, planted in

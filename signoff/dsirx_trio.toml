@@ -74,7 +74,7 @@ reason = "asynchronous reset ports, each released through a two-stage reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.core_stretch", "u_reset.u_core_reset_sync.rst_sync_n", "u_reset.u_core_to_rclk.q", "u_reset.u_rclk_reset_sync.rst_sync_n", "u_reset.u_rclk_to_core.q"]
+from = ["u_reset.core_stretch", "u_reset.u_core_to_rclk.q", "u_reset.u_rclk_reset_sync.rst_sync_n", "u_reset.u_rclk_to_core.q"]
 reason = "a reset of either domain reaches the other side of the EB through a synchroniser of that side, and its release is echoed back"
 
 [[crossing]]

@@ -59,10 +59,13 @@ report_stage 6_eco_start
 
 set hold_misses [failing_endpoints min]
 set setup_misses [failing_endpoints max]
-puts "ECO: $hold_misses hold and $setup_misses setup endpoints fail"
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "ECO: $hold_misses hold and $setup_misses setup endpoints fail,\
+  $slew_misses pins over their slew and $capacitance_misses over their capacitance limit"
 
 # A routed database without misses is passed on as it is.
-if {$hold_misses == 0 && $setup_misses == 0} {
+if {$hold_misses == 0 && $setup_misses == 0 && $slew_misses == 0 && $capacitance_misses == 0} {
   file copy -force $build/6_route.odb $build/6_eco.odb
   # The copy keeps the routed database's date, which would leave the stage
   # out of date for make.
@@ -102,11 +105,18 @@ set start_nets [net_states]
 
 # REPAIR
 # Buffers and sizing only. Buffer removal and cloning would rewire more of
-# the routed design than the misses need.
-set checks [concat [expr {$hold_misses > 0 ? "-hold" : ""}] [expr {$setup_misses > 0 ? "-setup" : ""}]]
+# the routed design than the misses need. Slew is repaired first, with a
+# margin, because the routed wire of a wide select net can come out longer
+# than global routing estimated.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
-repair_timing {*}$checks -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+if {$slew_misses > 0 || $capacitance_misses > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+set checks [concat [expr {$hold_misses > 0 ? "-hold" : ""}] [expr {$setup_misses > 0 ? "-setup" : ""}]]
+if {$checks ne ""} {
+  repair_timing {*}$checks -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+}
 
 # LEGALISATION
 # Every cell that repair left as it was is locked, so that only new and
