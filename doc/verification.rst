@@ -45,7 +45,10 @@ Bench runs
        and after empty packets, followed by intact bursts
    * - ``sync``
      - a corrupted first sync word, a trio locking on the sync before header
-       copy 2, a data word ending in symbol 3 before the post word
+       copy 2, a data word ending in symbol 3 before the post word, and
+       bursts of a first sync word and the fall of ``fe_active``, the sync
+       word ending at each of the 14 states of the last active cycle, on all
+       four trios (one header error each) and on three (one deskew error each)
    * - ``header_crc``
      - header copy errors on one copy and on both, payload CRC errors, and 1,100
        short bursts that end inside a header

@@ -1350,6 +1350,80 @@ module dsirx_top_tb;
       if ((fe[3].lead_symbols + symbol) % CYCLE_SYMBOLS != position) fail("stimulus: coding error not at its position");
       settle($sformatf("coding error in the CRC word of trio 3 at position %0d", position));
     end
+    syncs_before_fall();
+  endtask
+
+  // FIRST SYNC WORD IN THE LAST ACTIVE CYCLE
+  // Sends a burst on the trios of a mask, each starting at the same target time.
+  task automatic send_on(Burst burst, int trio_mask);
+    real start;
+    real previous_end;
+    wait_front_end();
+    load_burst(burst);
+    submit(burst);
+    previous_end = last_word_end();
+    start = $realtime + LEAD_NS;
+    if (start < next_start_allowed()) start = next_start_allowed();
+    for (int k = 0; k < TRIOS; k++) begin
+      if (trio_mask[k]) arm_trio(k, start, ROUND_NEAREST, 0);
+    end
+    wait_started();
+    check_burst_start(burst, previous_end, trio_mask);
+  endtask
+
+  // A burst of a preamble, its first sync word and the fall of fe_active, the sync word ending at
+  // a given state of the last active cycle. Each trio that sends it writes one entry, the
+  // burst-start sync word and an end word. On all four trios the header is cut short, which is a
+  // header error. With one trio missing the burst, the wait timer expires instead.
+  task automatic sync_before_fall(int position, int missing);
+    Burst burst;
+    int trio_mask;
+    string label;
+    label = (missing < 0) ? $sformatf("first sync word ending at state %0d of the last active cycle", position) :
+                            $sformatf("first sync word ending at state %0d of the last active cycle, trio %0d missing",
+                                      position, missing);
+    burst = new_burst();
+    for (int k = 0; k < TRIOS; k++) begin
+      burst.words[k].push_back(make_item(ITEM_SYNC, 3));
+      burst.end_post[k] = 0;
+      burst.preamble_phase[k] = (position - (WORD_SYMBOLS - 1) + CYCLE_SYMBOLS) % CYCLE_SYMBOLS;
+
+      // Where a whole word fits after the sync word, its first state is a coding error, so that the
+      // word is an end word as it is after a late sync word.
+      if (position < WORD_SYMBOLS) begin
+        burst.corrupt_symbol[k] = WORD_SYMBOLS;
+        burst.corrupt_kind[k] = $urandom_range(CORRUPT_ZEROS, CORRUPT_REPEAT);
+      end
+    end
+    if (missing < 0) begin
+      burst.header_errors = 1;
+      trio_mask = 4'b1111;
+    end else begin
+      burst.deskew_low = 1;
+      burst.deskew_high = 1;
+      trio_mask = 4'b1111 & ~(1 << missing);
+    end
+    send_on(burst, trio_mask);
+    for (int k = 0; k < TRIOS; k++) begin
+      if (trio_mask[k] && (fe[k].lead_symbols + WORD_SYMBOLS - 1) % CYCLE_SYMBOLS != position) begin
+        fail($sformatf("stimulus: trio %0d sync word ends at state %0d", k,
+                       (fe[k].lead_symbols + WORD_SYMBOLS - 1) % CYCLE_SYMBOLS));
+      end
+    end
+
+    // The wait timer starts only once the heads have crossed, and it outlasts the quiet time of settle.
+    if (missing >= 0) begin
+      wait_front_end();
+      repeat (2 * QUIET_CYCLES) @(posedge core_clk);
+    end
+    settle(label);
+  endtask
+
+  task automatic syncs_before_fall();
+    for (int position = 0; position < CYCLE_SYMBOLS; position++) begin
+      sync_before_fall(position, -1);
+      sync_before_fall(position, position % TRIOS);
+    end
   endtask
 
   task automatic test_header_crc();
