@@ -66,7 +66,10 @@ Bench runs
        overflow bound of the specification, and a status clear at the edge of
        an overflow
    * - ``shortburst``
-     - a short burst that one trio misses across a ``rst_core_n`` release
+     - a short burst that one trio misses across a ``rst_core_n`` release,
+       ``rst_core_n`` pulses of 0.5 to 6 ns in the sync search and just after
+       the lock, each dropping its burst whole, and a burst first sampled at
+       the first ``rclk`` edge after a pulse
    * - ``phases``
      - further random clock phases and launch delays
    * - ``saturation``
@@ -102,6 +105,48 @@ pipeline:
 
 Over 37 seeds of the ``dcs`` run (518 writes) the latency ran from 30.007 ns to
 33.311 ns, against the window of 29.997 ns to 34.330 ns.
+
+Core reset around a burst start
+-------------------------------
+
+The ``shortburst`` run holds the burst-start rule (specification, Burst and
+Resets) over the whole range of pulse widths. Every pulse of ``rst_core_n``
+below falls inside a burst whose ``fe_active`` was sampled high at least two
+``rclk`` edges before the release, so nothing of that burst may be written,
+and the burst after it must arrive whole with every counter at zero. Each
+pulse starts at a delay after an edge of the trio that has that edge last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - pulse start
+     - widths
+     - pulses
+   * - sync search, 80-symbol preamble
+     - 5.5 to 14.5 ns after the edge that launches ``fe_active`` high
+     - 0.5 to 6.0 ns in steps of 0.5 ns
+     - 12
+   * - sync search, just after an ``rclk`` edge of each trio in turn
+     - as above
+     - 0.50 to 0.96 ns
+     - 12
+   * - just after the lock, preamble of 22 to 27 symbols
+     - 2.0 to 5.5 ns after the edge that launches the last wire state of the
+       first sync word
+     - 0.5 to 6.0 ns in steps of 0.5 ns
+     - 12
+
+Each start is drawn within its own twelfth of the range, and the slices are
+paired with the widths in a shuffled order, so every seed covers both ranges.
+The pulses of the second row can lie between two samples of a trio's
+``rclk``. Six more pulses of 0.5 to 6.0 ns come on an idle link, and every
+trio launches ``fe_active`` at its last ``rclk`` edge before the release. That
+burst is first sampled at the first edge after the release and must arrive.
+
+The bench sees the partitions only through the top's ports. A burst that
+survives the reset on some trios shows as a deskew error, and one that
+survives on all four as a line that must not arrive.
 
 Status clear at a counted event
 -------------------------------

@@ -566,6 +566,7 @@ package dsirx_tb_pkg;
     int corrupt_at;                   // symbol from the first word sent with a coding error, -1 for none
     int corrupt_kind;
     int preamble_phase;               // preamble length modulo 14, -1 for any
+    int preamble_length;              // preamble in symbols, 0 for one drawn at the start
     int sent_symbols;
     logic [2:0] last_code;
     bit glued;                        // a burst began with no low cycle of fe_active before it
@@ -595,6 +596,7 @@ package dsirx_tb_pkg;
       corrupt_at = -1;
       corrupt_kind = CORRUPT_ZEROS;
       preamble_phase = -1;
+      preamble_length = 0;
       sent_symbols = 0;
       last_code = 3'b100;
     endfunction
@@ -695,6 +697,7 @@ package dsirx_tb_pkg;
             endcase
             if (preamble < PREAMBLE_MIN) preamble = PREAMBLE_MIN;
           end
+          if (preamble_length > 0) preamble = preamble_length;
           if (preamble_phase >= 0) begin
             preamble += (preamble_phase - preamble % CYCLE_SYMBOLS + CYCLE_SYMBOLS) % CYCLE_SYMBOLS;
           end

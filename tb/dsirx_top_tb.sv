@@ -2134,6 +2134,183 @@ module dsirx_top_tb;
     end
   endtask
 
+  // CORE RESET PULSES AROUND A BURST START
+  localparam int PULSE_STEPS = 12;
+  localparam int RISE_STEPS = 6;
+  localparam real PULSE_WIDTH_MIN_NS = 0.5;
+  localparam real PULSE_WIDTH_MAX_NS = 6.0;
+  localparam int SEARCH_PREAMBLE = 80;           // the first sync word ends about six cycles after the rise
+
+  // With 22 symbols or more the first sync word ends two cycles after the rise, so that a pulse
+  // after it releases at least two edges after fe_active is first sampled, whatever its width.
+  localparam int LOCK_PREAMBLE_MIN = 22;
+  localparam int LOCK_PREAMBLE_MAX = 27;
+
+  real rclk_edge [TRIOS];                          // last rising edge of each rclk
+
+  for (genvar k = 0; k < TRIOS; k++) begin : g_rclk_edge
+    always @(posedge rclk[k]) rclk_edge[k] = $realtime;
+  end
+
+  // Step i of PULSE_STEPS over a range, drawn within its own slice so that every run covers the range.
+  function automatic real pulse_step(int step, real low, real high);
+    return low + (high - low) * (step + $urandom_range(0, 1000) / 1000.0) / PULSE_STEPS;
+  endfunction
+
+  function automatic real pulse_width(int step, int steps);
+    return PULSE_WIDTH_MIN_NS + (PULSE_WIDTH_MAX_NS - PULSE_WIDTH_MIN_NS) * step / (steps - 1);
+  endfunction
+
+  // The rclk edge that launched fe_active high for the running burst.
+  function automatic real rise_edge(int trio);
+    return fe[trio].sync_time - fe[trio].lead_symbols * fe[trio].period / CYCLE_SYMBOLS;
+  endfunction
+
+  // A burst that rose before a pulse of rst_core_n is dropped whole, and the next burst arrives. The
+  // pulse starts a delay after an edge of the trio that has that edge last: the edge that launches
+  // fe_active high for a pulse in the sync search, else the edge that launches the last wire state
+  // of the first sync word. With a trio named, the pulse is moved to just after that trio's next
+  // rclk edge, because a pulse shorter than a period can then lie between two of its samples.
+  task automatic pulse_in_burst(bit searching, real width, real delay, int edge_trio);
+    Burst burst;
+    real reference;
+    real start;
+    int preamble;
+    string moment;
+    string label;
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_NEVER, COUNT_NO));
+    burst.finish();
+    preamble = searching ? SEARCH_PREAMBLE : $urandom_range(LOCK_PREAMBLE_MIN, LOCK_PREAMBLE_MAX);
+    wait_front_end();
+    wait_until(next_start_allowed());
+    for (int k = 0; k < TRIOS; k++) fe[k].preamble_length = preamble;
+    send_now(burst);
+
+    reference = 0.0;
+    for (int k = 0; k < TRIOS; k++) begin
+      fe[k].preamble_length = 0;
+      if (rise_edge(k) > reference) reference = rise_edge(k);
+    end
+    if (searching) begin
+      moment = "the rise of fe_active";
+    end else begin
+      moment = "the first sync word";
+      reference = item_launch_edge(0);
+    end
+    start = reference + delay;
+    if (edge_trio >= 0) begin
+      start = rclk_edge[edge_trio] + $ceil((start - rclk_edge[edge_trio]) / fe[edge_trio].period) * fe[edge_trio].period +
+              $urandom_range(50, 300) / 1000.0;
+    end
+    label = $sformatf("rst_core_n for %0.3f ns, %0.3f ns after %s", width, start - reference, moment);
+    if ($realtime > start) fail($sformatf("stimulus: %s comes too late", label));
+    for (int k = 0; k < TRIOS; k++) begin
+      if (start + width < rise_edge(k) + 2.0 * fe[k].period + 0.05) begin
+        fail($sformatf("stimulus: %s releases within two rclk edges of the rise on trio %0d", label, k));
+      end
+    end
+    wait_until(start);
+    assert_core_reset();
+    expect_core_reset();
+    #(width);
+    rst_core_n = 1'b1;
+    $display("INFO %0.3f ns %s released", $realtime, label);
+
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    send_plain(burst, 6.0);
+    settle(label);
+  endtask
+
+  // True when the time lies at least margin away from every rclk edge.
+  function automatic bit clear_of_rclk(real when, real margin);
+    for (int k = 0; k < TRIOS; k++) begin
+      real offset;
+      offset = when - rclk_edge[k];
+      offset = offset - $floor(offset / fe[k].period) * fe[k].period;
+      if (offset < margin || offset > fe[k].period - margin) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A pulse of rst_core_n on an idle link, and a burst that every trio launches at its last rclk
+  // edge before the release, so that fe_active is first sampled high at the first edge after it.
+  task automatic pulse_before_burst(real width);
+    Burst burst;
+    real release_time;
+    real previous_end;
+    string label;
+    label = $sformatf("burst rising at the first rclk edge after rst_core_n for %0.3f ns", width);
+    burst = new_burst();
+    void'(add_compressed(burst, 400, ARRIVE_MUST, COUNT_YES));
+    burst.finish();
+    wait_front_end();
+    wait_until(next_start_allowed());
+    load_burst(burst);
+    previous_end = last_word_end();
+    do begin
+      release_time = $realtime + width + 2.0 * RCLK_PERIOD_NS + $urandom_range(0, 2332) / 1000.0;
+    end while (!clear_of_rclk(release_time, 0.05));
+
+    fork
+      begin
+        wait_until(release_time - width);
+        assert_core_reset();
+        expect_core_reset();
+        submit(burst);
+        wait_until(release_time);
+        rst_core_n = 1'b1;
+      end
+    join_none
+
+    // Each trio is armed half a cycle before its last edge before the release, so that arming never
+    // meets an edge of its own clock.
+    for (int armed = 0; armed < TRIOS; armed++) begin
+      int next;
+      real next_time;
+      next = -1;
+      next_time = 0.0;
+      for (int k = 0; k < TRIOS; k++) begin
+        real launch;
+        launch = rclk_edge[k] + $floor((release_time - rclk_edge[k]) / fe[k].period) * fe[k].period;
+        if (!fe[k].armed && (next < 0 || launch < next_time)) begin
+          next = k;
+          next_time = launch;
+        end
+      end
+      wait_until(next_time - fe[next].period / 2.0);
+      arm_trio(next, $realtime, ROUND_NEAREST, 1);
+    end
+    wait_started();
+    wait_until(release_time);
+    check_burst_start(burst, previous_end, 4'b1111);
+    for (int k = 0; k < TRIOS; k++) begin
+      if (rise_edge(k) > release_time || rise_edge(k) + fe[k].period < release_time) begin
+        fail($sformatf("stimulus: trio %0d launched fe_active at %0.3f ns, not at its last edge before %0.3f ns", k,
+                       rise_edge(k), release_time));
+      end
+    end
+    $display("INFO %0.3f ns %s", $realtime, label);
+    settle(label);
+  endtask
+
+  task automatic pulses_around_burst_start();
+    int order;
+    for (int step = 0; step < PULSE_STEPS; step++) begin
+      order = (5 * step) % PULSE_STEPS;
+      pulse_in_burst(1, pulse_width(step, PULSE_STEPS), pulse_step(order, 5.5, 14.5), -1);
+      pulse_in_burst(0, pulse_width(step, PULSE_STEPS), pulse_step(order, 2.0, 5.5), -1);
+    end
+
+    // pulses under a core cycle, each just after an rclk edge, in the sync search
+    for (int step = 0; step < PULSE_STEPS; step++) begin
+      pulse_in_burst(1, 0.5 + 0.5 * step / PULSE_STEPS, pulse_step(step, 5.5, 14.5 - RCLK_PERIOD_NS - 0.3), step % TRIOS);
+    end
+    for (int step = 0; step < RISE_STEPS; step++) pulse_before_burst(pulse_width(step, RISE_STEPS));
+  endtask
+
   task automatic test_shortburst();
     Burst burst;
     int early;
@@ -2196,6 +2373,7 @@ module dsirx_top_tb;
       send_plain(burst, 6.0);
       settle("burst after a short rst_core_n pulse");
     end
+    pulses_around_burst_start();
   endtask
 
   // One reset alone in the middle of the second line of a burst. A long hold ends after the burst,
