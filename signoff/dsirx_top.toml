@@ -111,3 +111,12 @@ reason = "static DCS setting, changed only between bursts, taken into rclk by a 
 name = "old_clear"
 build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/old_clear.patch"
 fails = "bench"
+
+# A read side that keeps up with 98.7% of the link rate. The EBs absorb the
+# lag over the workload burst, so every line arrives and only the throughput
+# figure shows it.
+[[fault]]
+name = "slow_read"
+build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/slow_read.patch"
+fails = "bench:test=workload"
+

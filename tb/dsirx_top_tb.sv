@@ -27,6 +27,7 @@ module dsirx_top_tb;
   localparam int SATURATION_CHECK_BURSTS = 4096;
   localparam int OVERFLOW_CLEAR_ATTEMPTS = 8;
   localparam int COUNTER_BURSTS = 1100;               // past 2^10 events on one counter
+  localparam real TRIO_GBPS_MIN = 13.7;               // the specification's per-trio throughput
 
   // DCS write latency from the rclk edge that launches the closing word to the cfg_update edge:
   // more than 9 rclk and 9 core_clk periods, at most 10 and 11. The upper end has one cycle for the
@@ -1064,15 +1065,29 @@ module dsirx_top_tb;
     #(30.0);
   endtask
 
+  // LINE COMPLETIONS
+  // The core_clk edge at which sts_lines_written counts each line.
+  real completion_edges [$];
+  logic [15:0] completions_seen;
+
+  initial completions_seen = '0;
+
+  always @(negedge core_clk) begin
+    if (rst_core_n === 1'b1 && sts_lines_written !== completions_seen) completion_edges.push_back(last_edge_time);
+    completions_seen = sts_lines_written;
+  end
+
   // TESTS
   task automatic test_workload();
     Burst burst;
     real skew [TRIOS];
     int modes [TRIOS];
-    real lowest;
+    LineExp lines [$];
+    int first_edge;
     burst = new_burst();
-    for (int i = 0; i < 6; i++) void'(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
+    for (int i = 0; i < 6; i++) lines.push_back(add_line(burst, FMT_RGB101010, ARRIVE_MUST, COUNT_YES));
     burst.finish();
+    first_edge = completion_edges.size();
     skew_spread(SKEW_ACCEPTED_WORDS, 1, skew, modes);
     send(burst, skew, modes);
     if (measured_skew() < SKEW_ACCEPTED_WORDS - 0.5 || measured_skew() > SKEW_ACCEPTED_WORDS) begin
@@ -1086,18 +1101,31 @@ module dsirx_top_tb;
     $display("INFO skew %0.2f words, trio %0d earliest, trio %0d latest; %0d lines of %0d words checked, %0d words a trio",
              measured_skew(), trio_at_end(0), trio_at_end(1), lines_matched, LINE_WORDS, fe[0].word_count);
 
-    // Rate at the front-end pins: 16 bits times the words from the first sync to the post word, over
-    // their span. It equals the rate at which the core takes the words only when every line arrives
-    // intact, which settle checked above.
-    lowest = 1.0e9;
-    for (int k = 0; k < TRIOS; k++) begin
-      real rate;
-      rate = 16.0 * fe[k].word_count / (fe[k].end_time - fe[k].sync_time);
-      $display("INFO trio %0d: %0d words in %0.3f ns, %0.3f Gb/s", k, fe[k].word_count,
-               fe[k].end_time - fe[k].sync_time, rate);
-      if (rate < lowest) lowest = rate;
+    throughput(burst, lines, first_edge);
+  endtask
+
+  // A line is counted when the core reads the word that closes it: the next line's first sync word,
+  // or the post word. Between the first and the last count every trio gives the same number of words,
+  // so the figure is 16 bits times those words over the time between the two counting edges.
+  task automatic throughput(Burst burst, LineExp lines [$], int first_edge);
+    int first_close;
+    int last_close;
+    real span;
+    real rate;
+    if (completion_edges.size() - first_edge != lines.size()) begin
+      fail($sformatf("throughput: %0d lines counted in the burst, expected %0d", completion_edges.size() - first_edge,
+                     lines.size()));
+      return;
     end
-    if (errors == 0) $display("FIGURE trio_gbps %0.3f", lowest);
+    first_close = lines[1].first_item;
+    last_close = burst.words[0].size() - 1;
+    span = completion_edges[first_edge + lines.size() - 1] - completion_edges[first_edge];
+    rate = 16.0 * (last_close - first_close) / span;
+    $display("INFO lines 1 and %0d counted at %0.3f ns and %0.3f ns, %0d words a trio apart, %0.3f Gb/s a trio",
+             lines.size(), completion_edges[first_edge], completion_edges[first_edge + lines.size() - 1],
+             last_close - first_close, rate);
+    if (rate < TRIO_GBPS_MIN) fail($sformatf("throughput %0.3f Gb/s a trio, below %0.1f Gb/s", rate, TRIO_GBPS_MIN));
+    if (errors == 0) $display("FIGURE trio_gbps %0.3f", rate);
   endtask
 
   task automatic test_skew();
