@@ -16,8 +16,8 @@
     {"port": "rst_rclk2_n", "active": "low", "sync": false},
     {"port": "rst_rclk3_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "dsirx_top_tb", "files": ["tb/dsirx_tb_pkg.sv", "tb/dsirx_top_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "timescale": "1ns/1ps",
+  "bench": {"top": "dsirx_top_tb", "files": ["tb/dsirx_tb_pkg.sv", "tb/dsirx_tb_cases.sv", "tb/dsirx_top_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=skew", "+test=early_end", "+test=sync",
                          "+test=header_crc", "+test=formats", "+test=dcs", "+test=backpressure",
                          "+test=shortburst", "+test=phases", "+test=saturation"]},

@@ -38,6 +38,7 @@
       "rtl/common/*.sv",
       "rtl/top/*.sv",
       "tb/dsirx_tb_pkg.sv",
+      "tb/dsirx_tb_cases.sv",
       "tb/dsirx_top_tb.sv"
     ],
     "inc": [],

@@ -17,7 +17,8 @@
     {"port": "rst_rclk2_n", "active": "low", "sync": false},
     {"port": "rst_rclk3_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "dsirx_top_tb", "files": ["build/eco2/src/tb/dsirx_tb_pkg.sv", "build/eco2/src/tb/dsirx_top_tb.sv"],
+  "bench": {"top": "dsirx_top_tb", "files": ["build/eco2/src/tb/dsirx_tb_pkg.sv", "build/eco2/src/tb/dsirx_tb_cases.sv",
+                                              "build/eco2/src/tb/dsirx_top_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=skew", "+test=early_end", "+test=sync",
                          "+test=header_crc", "+test=formats", "+test=dcs", "+test=backpressure",

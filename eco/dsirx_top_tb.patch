@@ -1,6 +1,6 @@
 --- a/tb/dsirx_top_tb.sv
 +++ b/tb/dsirx_top_tb.sv
-@@ -263,7 +263,8 @@
+@@ -271,7 +271,8 @@
    logic [3:0] overflow_after_clear;   // sts_overflow bits set at or after a status clear
    int deskew_low;
    int deskew_high;
@@ -10,7 +10,7 @@
    int updates_expected;
    int updates_seen;
    int base_written;
-@@ -290,6 +291,7 @@
+@@ -298,6 +299,7 @@
      deskew_low = 0;
      deskew_high = 0;
      clear_pending = 0;
@@ -18,7 +18,7 @@
      updates_expected = 0;
      updates_seen = 0;
      base_written = 0;
-@@ -325,6 +327,7 @@
+@@ -333,6 +335,7 @@
        config_plan = burst.config_after.copy();
        updates_expected += burst.updates;
        if (burst.clears) clear_pending = 1;
@@ -26,7 +26,7 @@
      end
    endfunction
  
-@@ -344,6 +347,7 @@
+@@ -352,6 +355,7 @@
      deskew_low = 0;
      deskew_high = 0;
      clear_pending = 0;
@@ -34,7 +34,7 @@
      updates_expected = 0;
      updates_seen = 0;
      base_written = 0;
-@@ -697,7 +701,7 @@
+@@ -705,7 +709,7 @@
        fail($sformatf("%s: sts_deskew_errors = %0d, expected %0d to %0d", label, sts_deskew_errors,
                       base_deskew + deskew_low, base_deskew + deskew_high));
      end
@@ -43,7 +43,7 @@
      if (sts_overflow !== overflow_expected) begin
        fail($sformatf("%s: sts_overflow = %b, expected %b", label, sts_overflow, overflow_expected));
      end
-@@ -730,6 +734,7 @@
+@@ -738,6 +742,7 @@
      deskew_low = 0;
      deskew_high = 0;
      clear_pending = 0;
@@ -51,7 +51,7 @@
      busy_seen = 0;
      lb_mode = saved_mode;
    endtask
-@@ -1595,18 +1600,20 @@
+@@ -1604,18 +1609,20 @@
      end
    endfunction
  
@@ -77,7 +77,7 @@
      first = burst.words[0].size();
      burst.add_short(8'h21, 16'($urandom));
      burst.finish();
-@@ -1628,23 +1635,28 @@
+@@ -1637,23 +1644,28 @@
                          status_after_update[0].header, base, clear, distance - 2);
    endtask
  
@@ -111,7 +111,7 @@
      base = sts_deskew_errors;
      nominal_period = core_period;
      core_period = SLOW_CORE_PERIOD_NS;
-@@ -1654,7 +1666,7 @@
+@@ -1663,7 +1675,7 @@
      core_period = nominal_period;
      settle(label);
      check_around_update(label, "sts_deskew_errors", status_before_update.deskew, status_at_update.deskew,
@@ -120,7 +120,7 @@
    endtask
  
    // rst_core_n falls between two edges, at the second of which a header error would be counted, and
-@@ -1732,8 +1744,9 @@
+@@ -1741,8 +1753,9 @@
    // The overflow is placed against the clear by its deskew error, counted one edge after it, when it
    // comes at or after the clear, and by the rise of the sticky bit when it comes before. A write that
    // the overflow aborts before its closing word takes no effect, and the next one moves eight words
@@ -132,7 +132,7 @@
      Burst burst;
      real skew [TRIOS];
      int modes [TRIOS];
-@@ -1748,14 +1761,15 @@
+@@ -1757,14 +1770,15 @@
        int shift;
        int cycles;
        string label;
@@ -151,7 +151,7 @@
        burst.add_other_long(8'h29, 3200, 0);
        burst.deskew_low = 1;
        burst.deskew_high = 1;
-@@ -1791,7 +1805,8 @@
+@@ -1800,7 +1814,8 @@
          continue;
        end
        updates_expected++;
@@ -161,7 +161,7 @@
  
        if (!clear) begin
          shift = overflow_edge[early] - update_edge;
-@@ -1809,11 +1824,12 @@
+@@ -1818,11 +1833,12 @@
          end
          deskew_after_clear = (shift >= -1) ? 1 : 0;
          overflow_after_clear = (shift >= 0) ? 4'b0001 << early : 4'b0000;
@@ -175,7 +175,7 @@
            fail($sformatf("%s: sts_deskew_errors = %0d at the clear, %0d edges from the overflow", label,
                           status_at_update.deskew, shift));
          end
-@@ -1912,14 +1928,28 @@
+@@ -1921,14 +1937,28 @@
      burst.finish();
      send_dcs(burst, "plain burst after scrambling");
  
@@ -211,7 +211,7 @@
      reset_at_event(0);
      reset_at_event(1);
    endtask
-@@ -2057,18 +2087,30 @@
+@@ -2066,18 +2096,30 @@
        end
      end
  
@@ -247,7 +247,7 @@
  
      // A trio alone under a core clock so slow that the wait timer outlasts the fill: its burst-start
      // head is never read, so entry EB_ENTRIES, with words 2 x EB_ENTRIES + 1 and + 2, is the first
-@@ -2086,6 +2128,13 @@
+@@ -2095,6 +2137,13 @@
        core_period = nominal_period;
        settle($sformatf("EB overflow on trio %0d alone", early));
      end
@@ -261,7 +261,7 @@
    endtask
  
    task automatic test_shortburst();
-@@ -2299,7 +2348,7 @@
+@@ -2308,7 +2357,7 @@
      $display("INFO sts_crc_errors = %h, sts_lines_dropped = %h after %0d CRC errors", sts_crc_errors,
               sts_lines_dropped, count);
  
@@ -270,7 +270,7 @@
      if (status_before_update.crc !== 16'hFFFF || status_before_update.dropped !== 16'hFFFF ||
          status_at_update.crc !== 16'h0000 || status_at_update.dropped !== 16'h0000) begin
        fail($sformatf("clear of saturated counters: sts_crc_errors %h to %h, sts_lines_dropped %h to %h",
-@@ -2322,7 +2371,7 @@
+@@ -2331,7 +2380,7 @@
        if (b % SATURATION_CHECK_BURSTS == 0 || b == SATURATION_HEADER_BURSTS) settle($sformatf("%0d header errors", b));
      end
      if (sts_header_errors !== 16'hFFFF) fail($sformatf("sts_header_errors = %h", sts_header_errors));

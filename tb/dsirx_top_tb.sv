@@ -163,11 +163,19 @@ module dsirx_top_tb;
     end
   endtask
 
+  // An rclk stays low until rclk_resume, so that a case replay can line up the four phases.
+  real rclk_resume [TRIOS];
+
+  initial begin
+    for (int k = 0; k < TRIOS; k++) rclk_resume[k] = 0.0;
+  end
+
   task automatic run_rclk(int trio);
     real high;
     #(rclk_phase[trio]);
     high = to_ps_grid(rclk_period[trio] / 2.0);
     forever begin
+      if (rclk_resume[trio] > $realtime) #(rclk_resume[trio] - $realtime);
       rclk[trio] = 1'b1;
       #(high);
       rclk[trio] = 1'b0;
@@ -1174,6 +1182,7 @@ module dsirx_top_tb;
       send_plain(burst, 4.0);
     end
     settle($sformatf("%0d short bursts with sync types that differ at the start", COUNTER_BURSTS));
+    replay_cases();
   endtask
 
   task automatic test_early_end();
@@ -2341,6 +2350,160 @@ module dsirx_top_tb;
       send_plain(burst, SKEW_ACCEPTED_WORDS / 2);
     end
     settle("drifting rclk phases");
+  endtask
+
+  // CASE REPLAY
+  // Each case of tests/cases runs as the reference model's own wire states, with the four rclks in
+  // one phase so that the skew between trios is exactly the case's. A case starts from a reset of
+  // every domain and ends at a quiet point that holds lines, registers and counters to the model's.
+  task automatic replay_trio(int trio, int first, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      logic [43:0] cycle_state;
+      real launch;
+      wait_rclk(trio, 1);
+      cycle_state = dsirx_tb_cases::CASE_STATES[first + i][44 * trio +: 44];
+      launch = 0.15 + $urandom_range(0, 900) / 1000.0;
+      /* verilator lint_off ZERODLY */
+      fe_state[trio] <= #(launch) cycle_state[41:0];
+      fe_active[trio] <= #(launch) cycle_state[42];
+      /* verilator lint_on ZERODLY */
+    end
+  endtask
+
+  // From the last active cycle of one burst to the first of the next, every trio idles for at least
+  // EB_ENTRIES words, the spacing of the specification, before the preamble is counted.
+  function automatic void check_case_spacing(int index);
+    int idle;
+    bit started;
+    idle = 0;
+    started = 0;
+    for (int i = 0; i < dsirx_tb_cases::CASE_CYCLES[index]; i++) begin
+      logic [175:0] cycle_state;
+      bit active;
+      cycle_state = dsirx_tb_cases::CASE_STATES[dsirx_tb_cases::CASE_FIRST_CYCLE[index] + i];
+      active = cycle_state[42] | cycle_state[86] | cycle_state[130] | cycle_state[174];
+      if (active && started && idle > 0 && 2 * idle < EB_ENTRIES) begin
+        fail($sformatf("stimulus: case %s idles %0d cycles between bursts at cycle %0d", dsirx_tb_cases::case_name(index),
+                       idle, i));
+      end
+      if (active) begin
+        started = 1;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+  endfunction
+
+  // Every domain in reset while the rclks line up at a random phase against core_clk, then the
+  // resets released as at start-up.
+  task automatic reset_for_case();
+    real align;
+    assert_core_reset();
+    rst_rclk_n = '0;
+    expect_core_reset();
+    align = to_ps_grid($realtime + 2.0 * RCLK_PERIOD_NS + $urandom_range(0, 2332) / 1000.0);
+    for (int k = 0; k < TRIOS; k++) rclk_resume[k] = align;
+    wait_until(align + 10.0 + $urandom_range(0, 3000) / 1000.0);
+    for (int k = 0; k < TRIOS; k++) begin
+      #($urandom_range(0, 2000) / 1000.0);
+      rst_rclk_n[k] = 1'b1;
+    end
+    #($urandom_range(0, 3000) / 1000.0);
+    rst_core_n = 1'b1;
+    #(30.0);
+  endtask
+
+  task automatic replay_case(int index);
+    dsirx_tb_cases::case_result_t result;
+    FrontEnd transmitter [TRIOS];
+    logic [3:0] overflow_wait;
+    string label;
+    real nominal_period;
+    real stimulus_end;
+    label = $sformatf("case %s", dsirx_tb_cases::case_name(index));
+    result = dsirx_tb_cases::CASE_RESULT[index];
+    overflow_wait = dsirx_tb_cases::CASE_OVERFLOW_WAIT[index];
+    check_case_spacing(index);
+    reset_for_case();
+
+    // expected lines and results
+    for (int l = 0; l < dsirx_tb_cases::CASE_LINES[index]; l++) begin
+      LineExp line;
+      line = new();
+      line_ids++;
+      line.id = line_ids;
+      line.burst_id = -1;
+      for (int j = 0; j < LINE_WORDS; j++) begin
+        logic [64:0] word;
+        word = dsirx_tb_cases::CASE_WORDS[dsirx_tb_cases::CASE_FIRST_WORD[index] + LINE_WORDS * l + j];
+        line.data[j] = word[63:0];
+        line.mask[j] = word[64] ? '1 : '0;
+      end
+      expected.push_back(line);
+    end
+    overflow_expected = result.overflow;
+    drop_low = int'(result.lines_dropped);
+    drop_high = drop_low;
+    crc_expected = int'(result.crc_errors);
+    header_expected = int'(result.header_errors);
+    deskew_low = int'(result.deskew_errors);
+    deskew_high = deskew_low;
+    updates_expected = int'(result.updates);
+    config_plan.address_mode = result.address_mode;
+    config_plan.pixel_format = result.pixel_format;
+    config_plan.column_start = result.column_start;
+    config_plan.column_end = result.column_end;
+    config_plan.page_start = result.page_start;
+    config_plan.page_end = result.page_end;
+    config_plan.tear_scanline = result.tear_scanline;
+    config_plan.brightness = result.brightness;
+    config_plan.control_display = result.control_display;
+    config_plan.scramble_en = result.scramble_en;
+
+    // The bench's transmitters stand aside while the case drives the front end.
+    for (int k = 0; k < TRIOS; k++) begin
+      transmitter[k] = fe[k];
+      fe[k] = null;
+    end
+    nominal_period = core_period;
+    if (dsirx_tb_cases::CASE_CORE_PERIOD_NS[index] > 0.0) core_period = dsirx_tb_cases::CASE_CORE_PERIOD_NS[index];
+    wait_rclk(0, 1);
+    #(RCLK_PERIOD_NS / 2.0);
+    stimulus_end = $realtime + dsirx_tb_cases::CASE_CYCLES[index] * RCLK_PERIOD_NS;
+    $display("INFO %0.3f ns %s: %0d cycles", $realtime, label, dsirx_tb_cases::CASE_CYCLES[index]);
+    fork
+      replay_trio(0, dsirx_tb_cases::CASE_FIRST_CYCLE[index], dsirx_tb_cases::CASE_CYCLES[index]);
+      replay_trio(1, dsirx_tb_cases::CASE_FIRST_CYCLE[index], dsirx_tb_cases::CASE_CYCLES[index]);
+      replay_trio(2, dsirx_tb_cases::CASE_FIRST_CYCLE[index], dsirx_tb_cases::CASE_CYCLES[index]);
+      replay_trio(3, dsirx_tb_cases::CASE_FIRST_CYCLE[index], dsirx_tb_cases::CASE_CYCLES[index]);
+      if (overflow_wait != '0) begin
+        while ((sts_overflow & overflow_wait) !== overflow_wait && $realtime < stimulus_end) @(posedge core_clk);
+        if ((sts_overflow & overflow_wait) !== overflow_wait) begin
+          fail($sformatf("%s: sts_overflow = %b, no overflow on every trio of %b", label, sts_overflow, overflow_wait));
+        end
+        $display("INFO %0.3f ns %s: sts_overflow = %b, core_clk back to %0.3f ns", $realtime, label, sts_overflow,
+                 nominal_period);
+        core_period = nominal_period;
+      end
+    join
+    core_period = nominal_period;
+    for (int k = 0; k < TRIOS; k++) fe[k] = transmitter[k];
+
+    settle(label);
+    if (sts_lines_written !== result.lines_written) begin
+      fail($sformatf("%s: sts_lines_written = %0d, the model gives %0d", label, sts_lines_written, result.lines_written));
+    end
+  endtask
+
+  task automatic replay_cases();
+    if (dsirx_tb_cases::CASE_EB_ENTRIES != EB_ENTRIES) begin
+      fail($sformatf("the cases are written for %0d entries, the design has %0d", dsirx_tb_cases::CASE_EB_ENTRIES,
+                     EB_ENTRIES));
+      return;
+    end
+    lb_mode = LB_HIGH;
+    for (int index = 0; index < dsirx_tb_cases::CASES; index++) replay_case(index);
   endtask
 
   // WATCHDOG
