@@ -111,3 +111,18 @@ reason = "static DCS setting, changed only between bursts, taken into rclk by a 
 name = "old_clear"
 build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/old_clear.patch"
 fails = "bench"
+
+# A read side that keeps up with 98.7% of the link rate. The EBs absorb the
+# lag over the workload burst, so every line arrives and only the throughput
+# figure shows it.
+[[fault]]
+name = "slow_read"
+build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/slow_read.patch"
+fails = "bench:test=workload"
+
+# The abort on the level of a trio's overflow status, which the model check
+# found to lose the next burst. The replay of its case in the skew run shows it.
+[[fault]]
+name = "overflow_level"
+build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/overflow_level.patch"
+fails = "bench:test=skew"
