@@ -51,7 +51,7 @@
      busy_seen = 0;
      lb_mode = saved_mode;
    endtask
-@@ -1604,18 +1609,20 @@
+@@ -1678,18 +1683,20 @@
      end
    endfunction
  
@@ -77,7 +77,7 @@
      first = burst.words[0].size();
      burst.add_short(8'h21, 16'($urandom));
      burst.finish();
-@@ -1637,23 +1644,28 @@
+@@ -1711,23 +1718,28 @@
                          status_after_update[0].header, base, clear, distance - 2);
    endtask
  
@@ -111,7 +111,7 @@
      base = sts_deskew_errors;
      nominal_period = core_period;
      core_period = SLOW_CORE_PERIOD_NS;
-@@ -1663,7 +1675,7 @@
+@@ -1737,7 +1749,7 @@
      core_period = nominal_period;
      settle(label);
      check_around_update(label, "sts_deskew_errors", status_before_update.deskew, status_at_update.deskew,
@@ -120,7 +120,7 @@
    endtask
  
    // rst_core_n falls between two edges, at the second of which a header error would be counted, and
-@@ -1741,8 +1753,9 @@
+@@ -1815,8 +1827,9 @@
    // The overflow is placed against the clear by its deskew error, counted one edge after it, when it
    // comes at or after the clear, and by the rise of the sticky bit when it comes before. A write that
    // the overflow aborts before its closing word takes no effect, and the next one moves eight words
@@ -132,7 +132,7 @@
      Burst burst;
      real skew [TRIOS];
      int modes [TRIOS];
-@@ -1757,14 +1770,15 @@
+@@ -1831,14 +1844,15 @@
        int shift;
        int cycles;
        string label;
@@ -151,7 +151,7 @@
        burst.add_other_long(8'h29, 3200, 0);
        burst.deskew_low = 1;
        burst.deskew_high = 1;
-@@ -1800,7 +1814,8 @@
+@@ -1874,7 +1888,8 @@
          continue;
        end
        updates_expected++;
@@ -161,7 +161,7 @@
  
        if (!clear) begin
          shift = overflow_edge[early] - update_edge;
-@@ -1818,11 +1833,12 @@
+@@ -1892,11 +1907,12 @@
          end
          deskew_after_clear = (shift >= -1) ? 1 : 0;
          overflow_after_clear = (shift >= 0) ? 4'b0001 << early : 4'b0000;
@@ -175,7 +175,7 @@
            fail($sformatf("%s: sts_deskew_errors = %0d at the clear, %0d edges from the overflow", label,
                           status_at_update.deskew, shift));
          end
-@@ -1921,14 +1937,28 @@
+@@ -1995,14 +2011,28 @@
      burst.finish();
      send_dcs(burst, "plain burst after scrambling");
  
@@ -211,7 +211,7 @@
      reset_at_event(0);
      reset_at_event(1);
    endtask
-@@ -2066,18 +2096,30 @@
+@@ -2140,18 +2170,30 @@
        end
      end
  
@@ -247,7 +247,7 @@
  
      // A trio alone under a core clock so slow that the wait timer outlasts the fill: its burst-start
      // head is never read, so entry EB_ENTRIES, with words 2 x EB_ENTRIES + 1 and + 2, is the first
-@@ -2095,6 +2137,13 @@
+@@ -2169,6 +2211,13 @@
        core_period = nominal_period;
        settle($sformatf("EB overflow on trio %0d alone", early));
      end
@@ -260,8 +260,8 @@
 +    if (status_now() !== '0) fail("status not zero after a clear with parameter 03");
    endtask
  
-   task automatic test_shortburst();
-@@ -2308,7 +2357,7 @@
+   // CORE RESET PULSES AROUND A BURST START
+@@ -2560,7 +2609,7 @@
      $display("INFO sts_crc_errors = %h, sts_lines_dropped = %h after %0d CRC errors", sts_crc_errors,
               sts_lines_dropped, count);
  
@@ -270,7 +270,7 @@
      if (status_before_update.crc !== 16'hFFFF || status_before_update.dropped !== 16'hFFFF ||
          status_at_update.crc !== 16'h0000 || status_at_update.dropped !== 16'h0000) begin
        fail($sformatf("clear of saturated counters: sts_crc_errors %h to %h, sts_lines_dropped %h to %h",
-@@ -2331,7 +2380,7 @@
+@@ -2583,7 +2632,7 @@
        if (b % SATURATION_CHECK_BURSTS == 0 || b == SATURATION_HEADER_BURSTS) settle($sformatf("%0d header errors", b));
      end
      if (sts_header_errors !== 16'hFFFF) fail($sformatf("sts_header_errors = %h", sts_header_errors));
