@@ -11,46 +11,18 @@ and takes its configuration from DCS long writes in the stream.
 
 <img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t19)" width="640">
 
-**Status: signed off, release 2.1.** Release 2.1 (commit `51df291`, tag
-`v2.1`) is release 2.0.1's partition and the top with ECO 2: the status clear
-(DCS 0xB1) gains a second bit that clears the sticky overflow bits alone,
-made in metal alone on the spares of release 2.0.1's routed top (section ECO 2
-below). Release 2.0 is the base revision that carries spare cells at both
-levels and release 1.2's status clear in its RTL (a clear keeps the events of
-its own edge, interface specification, Status clear). The RTL is frozen for
-2.0 at commit `48717bb`, and ECO 2's RTL change is a patch in `eco/` over it.
-Release 2.0.1 (commit `c2ef297`) changed only the placement stage's mirroring
-pass, so that two clean builds give the same layout, and its layout is
-release 2.0's.
-
-Run t23, one `make -j2 signoff THREADS=8 SIGNOFF_CORES=8` on a clean clone of
-commit `51df291` with an empty build folder, exited with status 0 in 1 h 51
-min. The partition gave SIGNOFF PASS with 27 checks, the base top SIGNOFF
-PASS with 30 and the top with ECO 2 SIGNOFF PASS with 31, its frozen check
-and the ECO's goals among them (no cell added, removed, moved or resized; 20
-nets rerouted, at most 20). All eight of the project's own checks passed on
-the base top and on the top with ECO 2. The release runs of all three
-configurations gave SIGNOFF PASS (`runs/release.txt`). `signoff/pending` is
-empty. Run t24, a second clean build beside t23, gave the same stage digests
-at every stage, the ECO's included, and every base stage equals
-`runs/digests_t19.txt`, so the base figures below, from run t19 (commit
-`c17e24a`, release 2.0), hold for release 2.1's partition and base top. The
-top with ECO 2 differs from the base top by 0.004 ps of sign-off setup slack
-at SS and 0.001 ps of hold slack at FF. The thinnest margins are hold at FF
-(+3.6 ps in the partition, +6.3 ps at the top, +4.5 ps flat, with or without
-ECO 2), the partition's data pin slew (311.5 ps at SS against 320 ps) and the
-top's port register offset (39.8 ps at SS against 50 ps).
-
-Two clean builds give the same DEF and guides at every stage of both levels,
-the final database with fill included: t21 and t22, and again t23 and t24,
-matched each other and `runs/digests_t19.txt` line for line. At release 2.0,
-builds t19 and t20 differed in one register's orientation at the top's
-`4_place`, because the placer's `optimize_mirroring` visits nets of equal
-length in an order taken from a table hashed on memory addresses. The
-placement stage now applies the same rule in a fixed order, nets of equal
-length by name (`flow/scripts/detail_place.tcl`), and gives t19's placed
-databases exactly. A database's own bytes differ between runs in content that
-no design view shows, so `make digests` compares DEFs.
+**Status: not signed off, release 2.2 in progress.** Commit `eb54098`
+mends the partition's burst start around a core reset and a first sync word
+that ends in the last active cycle (specification, Burst), so both levels
+were laid out again. Run i1 (commit `cdeee8a`, partition restarted from run
+t25's databases at the routed ECO stage) exited 0 from `make -j2 signoff`
+with SIGNOFF PASS on the partition, the base top and the top with ECO 2,
+and 8 of 8 own checks on both tops, on the bench before the new tests.
+Re-run on i1's databases with the bench of `9fbc43e`, the partition gave
+SIGNOFF PASS (27 checks) and both tops SIGNOFF FAIL, on the rows now in
+`signoff/pending`. The maximum-skew runs, the Gray-bus report and a clean
+rebuild were not run on the new layout. The figures below are release
+2.1's (run t19) until they are taken from a new run.
 
 ## Targets and results
 
