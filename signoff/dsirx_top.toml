@@ -118,11 +118,11 @@ fails = "bench"
 [[fault]]
 name = "slow_read"
 build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/slow_read.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 # The abort on the level of a trio's overflow status, which the model check
 # found to lose the next burst. The replay of its case in the skew run shows it.
 [[fault]]
 name = "overflow_level"
 build = "patch -p1 --batch --forward --fuzz=0 < tests/faults/bench/overflow_level.patch"
-fails = "bench:test=skew"
+fails = "bench:run/test=skew"
