@@ -39,7 +39,8 @@ Bench runs
    * - ``skew``
      - exactly ``EB_ENTRIES`` - 16 words over several phases accepted, skew
        beyond ``EB_ENTRIES`` - 8 words raising a deskew error with no line
-       written, and 1,100 short bursts whose start words differ in sync type
+       written, 1,100 short bursts whose start words differ in sync type, and
+       the replay of every model-check case (below)
    * - ``early_end``
      - a trio ending its burst 200 and 12 words early, and ends inside headers
        and after empty packets, followed by intact bursts
@@ -75,11 +76,74 @@ Bench runs
 The eight-cycle bound from read to SRAM write is held by assertions in the
 line-buffer RTL, which are active in every run.
 
-The throughput figure is measured at the front-end pins, because the bench
-does not look inside the design. For each trio it is 16 bits times the words
-delivered from the first sync word to the last word, over that span. This
-equals the rate at which the core takes words only when every line arrives
-intact, which the ``workload`` run checks.
+The throughput figure is taken from the receiver's own progress, as far as the
+ports show it. The top counts a line in ``sts_lines_written`` when it reads the
+word that closes the line's packet, which is the next line's first sync word or
+the post word. The bench notes the ``core_clk`` edge of each count, and the
+figure is 16 bits times the words a trio carries between the closing words of
+lines 1 and 6 (3,420 words), over the time between those two edges. Every trio
+carries the same words between them, so one figure holds for all four. The run
+fails below the specification's 13.7 Gb/s.
+
+A read side that is slower than the link but within what the EBs absorb
+still delivers every line of the workload burst, so the run's line checks
+cannot show it. Each EB holds 104 words, of which the skew takes 36, and over
+the 4,105 words of the burst a read side at about 98.5% of the link rate stays
+within the other 68. Over seeds 1 to 12 the figure is 13.714 to 13.718 Gb/s,
+and the CI runs of both levels at commit ``e356953`` gave 13.718 Gb/s.
+
+Model-check cases
+-----------------
+
+Each counterexample of the model check is a case in ``tests/cases``, and the
+``skew`` run replays all of them on the RTL at the design's ``EB_ENTRIES`` of
+52. ``tb/replay_cases.py`` runs each case through the reference model
+(``--case``) and writes ``tb/dsirx_tb_cases.sv``, a package that holds the
+model's wire states for every ``rclk`` cycle of the four trios, the lines it
+expects and its final ``cfg_*``, ``sts_*`` and ``cfg_update`` count. The
+package is committed. CI runs ``tb/replay_cases.py --check``, which fails when
+the package differs from what the cases and the model give now, and the
+generator refuses a case written for another entry count.
+
+For each case the bench resets every domain, stops the four ``rclk`` at the
+same edge so that they run in one phase, and then drives the model's states,
+each at a random launch delay inside the front-end window. A skew of 36 words
+in a case is then 36 words at the ports. The bench's own line, register and
+counter checks hold the result to the model's at the quiet point after the
+case. Before it starts, the bench checks that every trio idles for at least
+``EB_ENTRIES`` words between two bursts of the case. A case may name a slower
+``core_clk`` (``overflow_next_burst`` runs at 1.5 ns), which the bench keeps
+until every trio of the case's overflow shows it in ``sts_overflow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what the replay shows
+   * - ``burst_spacing_missing_trio``
+     - trio 2 misses a short burst, and the next burst, 26 idle cycles later,
+       is applied on all four trios with one deskew error counted
+   * - ``missed_first_sync``
+     - trio 2 locks on the sync of header copy 2 in two bursts, which count two
+       deskew errors and write neither the DCS write nor the line, and the third
+       burst's line arrives
+   * - ``overflow_next_burst``
+     - every EB overflows in a line, and the next burst, with trio 3 ten words
+       late, writes ``cfg_brightness``
+   * - ``post_after_fe_active``
+     - bursts whose post word is aligned one cycle after ``fe_active`` falls
+       end normally, with no error and the DCS write applied
+   * - ``skew_band_edges``
+     - a trio 36 words late is accepted, a trio 46 words late counts two
+       deskew errors, and the line of the next burst arrives
+
+The RTL parses a common read by the kind of trio 0's word. The word of the
+cycle in which an abort is decided can close a packet only when trio 0 reads a
+sync or end word there, and a missed first sync never gives that, because the
+early trio reaches payload while the others read the sync of header copy 2.
+The replay of ``missed_first_sync`` therefore passes with the merge's gate on
+the registered abort removed. That fault fails the ``early_end``, ``sync`` and
+``dcs`` runs.
 
 DCS write latency
 -----------------
@@ -498,9 +562,6 @@ same coverage and mutant figures at both levels.
    * - bench runs passed
      - 12 of 12, 41.9 s of simulation
      - 11 of 11, 13.3 s
-   * - per-trio throughput
-     - 13.716 Gb/s
-     - 13.716 Gb/s
    * - line coverage
      - 849 of 849
      - 343 of 343
@@ -731,11 +792,12 @@ Checks seen to fail
 -------------------
 
 Each new check was run once against an altered copy of the RTL or of a
-netlist. The old clear stays in the repository as the planted fault
-``old_clear`` of the top's sign-off configuration, and the release 2.0 rule as
-the fault ``eco2_old_clear`` of the ECO 2 configuration and as the fault of
-``make formal-eco2-fault``. The other alterations were made outside the
-repository.
+netlist. The old clear, the slow read side and the abort on the overflow level
+stay in the repository as the planted faults ``old_clear``, ``slow_read`` and
+``overflow_level`` of the top's sign-off configuration, and the release 2.0
+rule as the fault ``eco2_old_clear`` of the ECO 2 configuration and as the
+fault of ``make formal-eco2-fault``. The other alterations were made outside
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -748,6 +810,29 @@ repository.
      - the clear of releases 1.0 and 1.1 (fault ``old_clear``)
      - caught by ``dcs`` (6 errors), ``backpressure`` (3) and ``saturation``
        (3); the other nine runs pass
+   * - throughput figure (``workload``)
+     - the common read paced to 11 of every 13 core cycles, 98.7% of the link
+       rate (fault ``slow_read``)
+     - fails at 13.538 Gb/s with all six lines intact; ``formats``, ``dcs``
+       and ``saturation`` fail as well, on EB overflows and the DCS latency
+       window
+   * - replay of ``overflow_next_burst`` (``skew``)
+     - the top aborts on the level of a trio's overflow status (fault
+       ``overflow_level``)
+     - fails: three deskew errors and no ``cfg_update``, the DCS write lost;
+       ``backpressure`` fails as well
+   * - replay of ``missed_first_sync`` (``skew``)
+     - the merge takes the words read in the cycle of an abort decision
+     - passes (Model-check cases); ``early_end``, ``sync`` and ``dcs`` fail
+   * - ``tb/replay_cases.py --check``
+     - ``burst_spacing_missing_trio`` changed after the package was written
+     - fails: the package differs from the cases and the model
+   * - burst spacing of a replayed case (``skew``)
+     - ``burst_spacing_missing_trio`` at its old gap of 24 cycles
+     - fails: the case idles 25 cycles between bursts
+   * - ``tb/replay_cases.py``
+     - ``skew_band_edges`` written for 48 entries
+     - refuses the case: written for 48 entries, the design has 52
    * - ``rst_core_n`` at the edge of a header error (``dcs``)
      - ``dsirx_status`` loads the increment of its own edge at a reset
      - fails: ``sts_header_errors`` reads 1 after the first edge of the reset

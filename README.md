@@ -56,7 +56,7 @@ no design view shows, so `make digests` compares DEFs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| per-trio throughput | 13.7 Gb/s | 13.716 Gb/s | bench `workload`, t19 |
+| per-trio throughput | 13.7 Gb/s | 13.718 Gb/s | bench `workload`, from the edges at which `sts_lines_written` counts lines 1 and 6, commit `e356953` |
 | partition setup and hold, SS and FF | met | +8.4 ps setup (SS), +3.6 ps hold (FF) | t19 |
 | top setup and hold, SS and FF | met | +59.0 ps setup (SS), +6.3 ps hold (FF) | t19 |
 | read-enable loop, flat, extracted | 1,000 ps | +306.9 ps (SS) | t19 |
