@@ -270,7 +270,7 @@ and bits 7:2 are ignored:
    * - 10
      - unchanged, counting goes on
      - cleared
-     - 2.1
+     - 2.1 and 2.2
    * - 10
      - unchanged, counting goes on
      - unchanged
@@ -297,8 +297,8 @@ edge depends on the release:
    * - 1.2 (by ECO 1 on the frozen top's layout), 2.0 and 2.0.1 (in the RTL)
      - the number of events counted at that edge, so none is lost
      - bit K set if trio K's EB overflows at that edge, the other bits clear
-   * - 2.1 (release 2.0.1's partition, and its top with ECO 2 made in metal on
-       the spare cells)
+   * - 2.1 and 2.2 (the top with ECO 2 made in metal on the spare cells of
+       the base top's layout)
      - as in 2.0 for a clear with bit 0 set, the old count plus that edge's
        events for a clear of the sticky bits alone
      - as in 2.0 for a clear with bit 0 or bit 1 set

@@ -560,8 +560,8 @@ tolerated skew is then 36 words and the deskew error is raised beyond 44 words.
      - registers
    * - ``dsirx_trio`` (52 entries)
      - 20,000
-     - 11,146 (11,895 with buffers and ties)
-     - 1,669 um2
+     - 11,138 (11,893 with buffers and ties)
+     - 1,668 um2
      - 2,871
    * - ``dsirx_top``, own logic
      - 13,000
@@ -570,14 +570,14 @@ tolerated skew is then 36 words and the deskew error is raised beyond 44 words.
      - 1,503
    * - all levels, SRAMs aside
      - 93,000
-     - 51,986
+     - 51,954
      - \-
      - \-
 
 The planned sizes were estimates. The design holds every function of the plan at
 these sizes, so the sizes above replace them. The counts are sign-off's, from
-the synthesised netlists of release 2.0 (run t19). The spare cells are added
-in layout and are not in them: 213 in each partition and 634 at the top.
+the synthesised netlists of release 2.2 (run t26). The spare cells are added
+in layout and are not in them: 215 in each partition and 633 at the top.
 
 Floorplan
 ---------
@@ -586,7 +586,7 @@ The floorplan follows the data flow from the front end at the south edge to the
 timing controller at the north edge.
 
 Partition. The core is 75.168 x 38.340 um (die 77.328 x 40.500 um, 3,132 um2),
-from the synthesised cell area of 1,669 um2 at the starting utilisation of 58%
+from the synthesised cell area of 1,668 um2 at the starting utilisation of 58%
 and an aspect of 2:1 with the long side south. Front-end pins are on the south edge with ``rclk`` at
 its centre. ``core_clk``, ``eb_avail`` and ``eb_rd_en`` are at the centre of
 the north edge, with the other core-side, configuration, status and scan pins
@@ -730,6 +730,15 @@ FF), the port registers within 39.8 ps of the mean, and the worst register
 clock pin slew of the top was 15.0 ps at TT. The insertion is 61 ps later
 than in t14, because the balance now brings the register tree and the
 partitions up to the SRAMs and the port branches.
+
+In run t26 (release 2.2, the partition laid out again), flat, every
+``core_clk`` flip-flop and SRAM clock pin arrived within 409.3 ps of the top
+pin and within 80.0 ps of each other at SS (56.1 ps at FF), the port
+registers within 47.2 ps of the mean, and the worst register clock pin slew of
+the top was 19.8 ps at TT. The top's registers arrived at 329.3 to 409.3 ps,
+the SRAM clock pins at 363.3 to 390.8 ps and the partitions' ``core_clk``
+registers at 373.1 to 385.3 ps at SS; the earliest and the latest sink are
+both registers of the line buffer.
 
 Power grid
 ----------
@@ -909,31 +918,34 @@ macros are not counted as placed cells.
      - utilisation with, without spares
    * - ``dsirx_trio``
      - 20
-     - 213 (13)
-     - 1.67% of 12,754
-     - 13.6 um
-     - 70.4%, 69.5%
+     - 215 (15)
+     - 1.68% of 12,778
+     - 13.9 um
+     - 70.5%, 69.6%
    * - ``dsirx_top``
      - 62
-     - 634 (14)
-     - 4.91% of 12,913
-     - 22.8 um
+     - 633 (13)
+     - 4.90% of 12,926
+     - 22.9 um
      - 53.9%, 53.7%
 
-Figures from run t19, on the final databases. At the top the farthest cell
-from a group is a port buffer by the north edge, 20 um from the
-west end. Each partition instance carries its own 213 spare cells, so the
-block holds 1,486 in all.
+Figures from run t26, on the final databases. Each partition instance
+carries its own 215 spare cells, so the block holds 1,493 in all.
 
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen at commit ``48717bb``, which takes release
-1.2's status clear (interface specification, Status clear) into
-``dsirx_status``. The bench passes every run at both levels on it, and
-``make formal-status`` proves the clear rule. Releases up to 1.2 were built
-from the RTL frozen at commit ``8b23586``. From here on an RTL change needs
-its reason from a report, a review or a failing test.
+The RTL of release 2.2 is frozen at commit ``eb54098``, which mends the
+partition's burst start (section Burst) in ``dsirx_trio_align``,
+``dsirx_trio_reset`` and ``dsirx_trio``: a core reset pulse of any width
+drops the burst in progress, and a first sync word that ends in the last
+active cycle is kept. The bench's tests of both cases fail on the RTL before
+it and pass on it, and the bench passes every run at both levels. The top's
+RTL is the one frozen for release 2.0 at commit ``48717bb``, which takes
+release 1.2's status clear (interface specification, Status clear) into
+``dsirx_status``; ``make formal-status`` proves the clear rule. Releases up
+to 1.2 were built from the RTL frozen at commit ``8b23586``. From here on an
+RTL change needs its reason from a report, a review or a failing test.
 
 ECO 1
 -----
@@ -1024,7 +1036,9 @@ clock tree, ports and pins are unchanged. Setup at SS went from +54.1 ps to
 ECO 2
 -----
 
-Release 2.1 is release 2.0.1's partition and its top with ECO 2. The status
+Releases 2.1 and 2.2 ship the top with ECO 2, made on the base top's layout:
+release 2.1 on release 2.0.1's, release 2.2 on the base laid out again from
+its own RTL (section RTL freeze). The status
 clear (DCS 0xB1) takes a second bit, so that software can clear the sticky
 overflow bits without losing the error counts:
 
@@ -1058,15 +1072,15 @@ In the RTL the sticky bits take a clear of their own:
   ``sts_overflow``. The counters keep ``clear``.
 - ``dsirx_top`` joins the two through the net ``status_overflow_clear``.
 
-The RTL of release 2.0.1 stays frozen in ``rtl/``, so ``make`` still builds
-the base. The change and its tests are patches in ``eco/``, which
+The base's RTL stays in ``rtl/`` without the change, so ``make`` builds the
+base first. The change and its tests are patches in ``eco/``, which
 ``make eco2-sources`` applies with no offset or fuzz to a copy of ``rtl/``,
 ``tb/``, ``model/`` and the top's design file in ``build/eco2/src``. The copy
 is made again whenever the content of a source or a patch changes. The patched
 RTL is what the ECO's bench, coverage, mutants and formal proof read, and it
 is synthesised with the top's settings for the equivalence check.
 
-ECO 2 is made in metal alone on the spare cells of release 2.0.1's routed top.
+ECO 2 is made in metal alone on the spare cells of the base's routed top.
 Every cell of the base stays where it is, fill included, and only wires, vias
 and the connections of spare cells change. The partition does not change.
 
@@ -1076,8 +1090,8 @@ The ECO has its own sign-off configuration, ``signoff/dsirx_top_eco2.toml``,
 with the top's limits and the design file ``eco/dsirx_top_eco2.json``, which
 points at the patched copy. Its mutants are drawn in ``dsirx_dcs_config`` and
 ``dsirx_status`` and in the top's own connections, which the command cannot
-keep. Every other module was judged with the whole design at the sign-off of
-release 2.0 and is simulated as written. The release 2.0 rule, in which only
+keep. Every other module is judged with the whole design at the base's
+sign-off and is simulated as written. The release 2.0 rule, in which only
 bit 0 clears the sticky bits, is planted as the fault ``eco2_old_clear``,
 which the bench must catch.
 
@@ -1086,7 +1100,8 @@ ECO 2 layout
 
 ECO 2 starts from the base's final database with fill,
 ``build/dsirx_top/6_final.odb``. Before the ECO is trusted, ``make digests``
-must show that the base equals the recorded digests of run t19.
+must show that the base equals the recorded digests of the release's run
+(``runs/digests_t26.txt``, run t26, for release 2.2).
 
 The gate patch is written by hand in the spare groups' cell types and kept in
 ``eco/eco2_gates.tsv``. Each gate names the point that it should sit near,
@@ -1161,11 +1176,12 @@ their last segment, which turned +6 ps of hold at FF into -34 ps on the SRAM
 data pins in trial e3.
 
 Repair, resizing and legalisation do not run. The new path needs no mending:
-in run t23 its setup slack at SS is +175.9 ps and its hold slack at FF
-+272.8 ps (``build/dsirx_top_eco2/reports/eco2_path_*``).
+in run t26 (release 2.2) its setup slack at SS is +203.9 ps and its hold
+slack at FF +270.3 ps (``build/dsirx_top_eco2/reports/eco2_path_*``), and in
+run t23 (release 2.1) +175.9 ps and +272.8 ps.
 
 The masks that change are those of the patch's nets: M1, V1, M2, V2 and M3,
-and V3 and M4 where the old wires of three patch nets are removed. M1
+and V3 and M4 where old wires of patch nets are removed. M1
 changes because a VIA12's M1 enclosure (18 by 22 nm) reaches past the end of
 a cell's pin where the via sits near that end, so the aim of keeping M1 is not
 met. Every layer below M1 and V4, M5 and above are the base's. The
@@ -1175,14 +1191,15 @@ The sign-off configuration ``signoff/dsirx_top_eco2.toml`` takes the top's
 limits, compares the final netlist with the patched RTL's synthesis, keeps
 the start database's base layers, ports, pins, pin order, outline and clock
 tree with the held layers, and has these goals of its own. The figures are
-those of run t23; run t24 gave the same.
+those of run t26 (release 2.2); runs t23 and t24 (release 2.1) gave the same
+counts.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - goal
-     - run t23
+     - run t26
    * - ``cells_added``, ``cells_removed``, ``cells_moved``,
        ``cells_resized``
      - 0

@@ -8,7 +8,7 @@ dsirx_top,exceptions,7
 dsirx_top,hold_slack_ns,0.007412
 dsirx_top,max_delays_ns,0.7
 dsirx_top,period_ns,1
-dsirx_top,power_mw,70.1581
+dsirx_top,power_mw,81.0302
 dsirx_top,setup_slack_ns,0.064105
 dsirx_top,synth_cells,8489
 dsirx_top,timed_endpoints,8404
@@ -22,7 +22,7 @@ dsirx_top_eco2,exceptions,7
 dsirx_top_eco2,hold_slack_ns,0.007411
 dsirx_top_eco2,max_delays_ns,0.7
 dsirx_top_eco2,period_ns,1
-dsirx_top_eco2,power_mw,70.1589
+dsirx_top_eco2,power_mw,81.031
 dsirx_top_eco2,setup_slack_ns,0.063856
 dsirx_top_eco2,synth_cells,8488
 dsirx_top_eco2,timed_endpoints,8404
