@@ -9,67 +9,74 @@ buffers, merges them into one 64-bit stream, checks the payload CRC, unpacks
 RGB888, RGB101010 and compressed lines into a line buffer of nine 256x64 SRAMs,
 and takes its configuration from DCS long writes in the stream.
 
-<img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t19)" width="640">
+<img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t26)" width="640">
 
-**Status: not signed off, release 2.2 in progress.** Commit `eb54098`
-mends the partition's burst start around a core reset and a first sync word
-that ends in the last active cycle (specification, Burst), so both levels
-were laid out again. Run i1 (commit `cdeee8a`, partition restarted from run
-t25's databases at the routed ECO stage) exited 0 from `make -j2 signoff`
-with SIGNOFF PASS on the partition, the base top and the top with ECO 2,
-and 8 of 8 own checks on both tops, on the bench before the new tests.
-Re-run on i1's databases with the bench of `9fbc43e`, the partition gave
-SIGNOFF PASS (27 checks) and both tops SIGNOFF FAIL, on the rows now in
-`signoff/pending`. The maximum-skew runs, the Gray-bus report and a clean
-rebuild were not run on the new layout. The figures below are release
-2.1's (run t19) until they are taken from a new run.
+**Status: SIGNOFF PASS on all three configurations; release 2.2 not yet
+tagged.** Commit `eb54098` mends the partition's burst start around a core
+reset and a first sync word that ends in the last active cycle
+(specification, Burst), so both levels were laid out again and ECO 2 was made
+again on the new base top. Run t26, a clean build of `afe4cec`, gave SIGNOFF
+PASS on the partition, the base top and the top with ECO 2 (the tops once the
+pending list, whose rows no longer failed, was emptied at `972b026`), with 8
+of 8 own checks on both tops. `signoff run --release` gave SIGNOFF PASS on
+the partition and the base top. On the top with ECO 2 its first run failed
+the `rtl` check on register pairing in `u_merge`, beside other runs, while
+the same check alone on the same inputs passed; a second release run had not
+finished when this was written, so that release verdict is open and release
+2.2 is not tagged (`runs/runs.rst`, t26). The hand-off views, both
+maximum-skew runs and the Gray-bus report are t26's, and so are the figures
+below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| per-trio throughput | 13.7 Gb/s | 13.718 Gb/s | bench `workload`, from the edges at which `sts_lines_written` counts lines 1 and 6, commit `e356953` |
-| partition setup and hold, SS and FF | met | +8.4 ps setup (SS), +3.6 ps hold (FF) | t19 |
-| top setup and hold, SS and FF | met | +59.0 ps setup (SS), +6.3 ps hold (FF) | t19 |
-| read-enable loop, flat, extracted | 1,000 ps | +306.9 ps (SS) | t19 |
-| front-end hold at SS, flat | met | +48.9 ps | t19 |
-| flat timing, both levels, SS and FF | met | setup +48.5 ps (SS), hold +4.5 ps (FF) | t19 |
-| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 251.3 ps, 48.6 ps | t19 |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 497.0 ps; 67.3 ps (SS), 32.3 ps (FF) | t19 |
-| Gray bus spread, SS and FF, each instance | 150 ps | 81.6 ps (SS), 43.1 ps (FF) | t19, `runs/dsirx_graybus.rpt` |
-| Gray bus launch to first stage | 700 ps | 227.2 ps (SS), 114.6 ps (FF) | t19, `runs/dsirx_graybus.rpt` |
-| SLVT share | at most 35% | 25.2% partition, 0.3% top, 20.2% all levels | t19 |
-| static IR drop, partition | 0.5% | 0.43% | t19 |
-| static IR drop, top | 2.5% | 2.10% | t19 |
-| DRC and LVS, both levels | clean | passed | t19 |
-| partition starting utilisation | 58% | 58.4% | t19 |
-| clock pin slew, TT | 60 ps | top 15.0 ps, partition 42.3 ps | t19 |
-| port register skew, top | 50 ps | 39.8 ps (SS), 13.2 ps (FF) | t19 |
-| data pin slew, SS | 320 ps | top 249.0 ps, partition 311.5 ps | t19 |
-| top starting utilisation | 52% | 52.2% | t19 |
-| die area, partition and top | 3,160 um2, 40,900 um2 | 3,131.8 um2, 40,480.6 um2 | t19 |
-| spare cells, partition | at least 1% of placed cells | 213 in 20 groups (13 registers), 1.67% | t19 |
-| spare spread, partition | 15 um | 13.6 um | t19 |
-| spare cells, top | at least 2% of its own placed cells | 634 in 62 groups (14 registers), 4.91% | t19 |
-| spare spread, top | 25 um | 22.8 um | t19 |
-| final utilisation with and without spares | | partition 70.4% and 69.5%, top 53.9% and 53.7% | t19 |
-| power, top with four partitions | | 81.1 mW | t19 |
-| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t19 and t21 netlists |
-| maximum skew with ECO 2, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew_eco2.txt` | t23 netlists, patched RTL |
-| cells, all levels | 93,000 planned | 51,986 (4 x 11,146 + 7,402 logic cells, spares aside) | t19 |
+| per-trio throughput | 13.7 Gb/s | 13.718 Gb/s | bench `workload`, from the edges at which `sts_lines_written` counts lines 1 and 6; sign-off of run t26 |
+| partition setup and hold, SS and FF | met | +11.3 ps setup (SS), +4.7 ps hold (FF) | t26 |
+| top setup and hold, SS and FF | met | +64.1 ps setup (SS), +7.4 ps hold (FF) | t26 |
+| read-enable loop, flat, extracted | 1,000 ps | +323.3 ps (SS) | t26 |
+| front-end hold at SS, flat | met | +49.9 ps | t26 |
+| flat timing, both levels, SS and FF | met | setup +60.4 ps (SS), hold +6.1 ps (FF) | t26 |
+| `rclk` insertion and skew (partition pin) | 350 ps, 80 ps | 264.2 ps, 63.8 ps | t26 |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 409.3 ps; 80.0 ps (SS), 56.1 ps (FF) | t26 |
+| Gray bus spread, SS and FF, each instance | 150 ps | 37.1 ps (SS), 18.4 ps (FF) | t26, `runs/dsirx_graybus.rpt` |
+| Gray bus launch to first stage | 700 ps | 203.2 ps (SS), 102.2 ps (FF) | t26, `runs/dsirx_graybus.rpt` |
+| SLVT share | at most 35% | 24.4% partition, 0.3% top, 19.6% all levels | t26 |
+| static IR drop, partition | 0.5% | 0.35% | t26 |
+| static IR drop, top | 2.5% | 2.00% | t26 |
+| DRC and LVS, both levels | clean | passed | t26 |
+| partition starting utilisation | 58% | 58.4% | t26 |
+| clock pin slew, TT | 60 ps | top 19.8 ps, partition 56.5 ps | t26 |
+| port register skew, top | 50 ps | 47.2 ps (SS), 8.2 ps (FF) | t26 |
+| data pin slew, SS | 320 ps | top 294.9 ps, partition 315.0 ps | t26 |
+| top starting utilisation | 52% | 52.2% | t26 |
+| die area, partition and top | 3,160 um2, 40,900 um2 | 3,131.8 um2, 40,480.6 um2 | t26 |
+| spare cells, partition | at least 1% of placed cells | 215 in 20 groups (15 registers), 1.68% | t26 |
+| spare spread, partition | 15 um | 13.9 um | t26 |
+| spare cells, top | at least 2% of its own placed cells | 633 in 62 groups (13 registers), 4.90% | t26 |
+| spare spread, top | 25 um | 22.9 um | t26 |
+| final utilisation with and without spares | | partition 70.5% and 69.6%, top 53.9% and 53.7% | t26 |
+| power, top with four partitions | | 81.0 mW | t26 |
+| maximum skew, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew.txt` | t26 netlists |
+| maximum skew with ECO 2, 36 words, 12 seeds | every line intact | 36 of 36 runs passed, `runs/maxskew_eco2.txt` | t26 netlists, patched RTL |
+| cells, all levels | 93,000 planned | 51,954 (4 x 11,138 + 7,402 logic cells, spares aside) | t26 |
 
 Runs are described in `runs/runs.rst`, and each figure comes from the commit
 that the run table names. Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates. The verification figures are in
 `doc/verification.rst`. `runs/signoff.csv` holds the figures that the
-sign-off command recorded in run t19. The clock figures count the spare
-registers. The partition's worst clock pin slew was 59.4 ps in t14, on one
-gated leaf of the elastic buffer whose global route took an 11 um detour
-(87 um of wire for a 38 um span), so it was wire-bound, and a stronger leaf
-buffer gave only 52 ps. In t19's layout the worst leaf sees 42.3 ps, without
-a change to the partition's tree script. Splitting every wide gated leaf in
-two, tried on t14's placement, gave 36.4 ps but pushed 27 EB data pins over
-the 320 ps slew limit at SS, so it was not taken (`runs/runs.rst`, c1).
+sign-off command recorded in run t26. The clock figures count the spare
+registers. The partition's worst clock pin slew at TT is 56.5 ps of its
+60 ps in t26, at `u_eb_array/g_entry[10].data[30]`, on a gated leaf of the
+elastic buffer, and its worst data pin slew at SS is 315.0 ps of 320 ps, so
+both limits are near. The two pull against each other: splitting every wide
+gated leaf in two, tried on t14's placement, took the clock pin to 36.4 ps
+but pushed 27 EB data pins over the 320 ps limit (`runs/runs.rst`, c1). At
+the top, the clock gate of the 64 `lb_data` registers
+(`u_line_buffer/u_reader/u_output_gate/u_icg`) is clocked 68.7 ps before the
+mean of the top's registers at SS; it is not a port register, so the own
+check reports it without judging it, and the registers behind it are within
+the port skew above.
 
 Where a target has no sign-off check, the project's own scripts in `checks/`
 measure it: flat clock insertion and skew, Gray bus spread and delay, flat timing
@@ -90,16 +97,16 @@ rules, and the own check `spares` measures them on the final databases.
 
 | level | groups | spare cells | spare registers | share of placed cells | spread | utilisation with, without spares |
 |---|---|---|---|---|---|---|
-| `dsirx_trio` | 20 | 213 | 13 | 1.67% of 12,754 (at least 1%) | 13.6 um (at most 15) | 70.4%, 69.5% |
-| `dsirx_top` | 62 | 634 | 14 | 4.91% of 12,913 (at least 2%) | 22.8 um (at most 25) | 53.9%, 53.7% |
+| `dsirx_trio` | 20 | 215 | 15 | 1.68% of 12,778 (at least 1%) | 13.9 um (at most 15) | 70.5%, 69.6% |
+| `dsirx_top` | 62 | 633 | 13 | 4.90% of 12,926 (at least 2%) | 22.9 um (at most 25) | 53.9%, 53.7% |
 
-Figures from the own check `spares` on the final databases of run t19.
+Figures from the own check `spares` on the final databases of run t26.
 Placed cells are the level's own cells with a signal pin, ties and spares
 included. Every group has the full mix, and every spare gate and tie is
 fixed and marked do-not-touch.
 
-<img src="runs/dsirx_trio_spares.png" alt="Partition with its spare groups (run t19)" width="480">
-<img src="runs/dsirx_top_spares.png" alt="Top with its spare groups (run t19)" width="640">
+<img src="runs/dsirx_trio_spares.png" alt="Partition with its spare groups (run t26)" width="480">
+<img src="runs/dsirx_top_spares.png" alt="Top with its spare groups (run t26)" width="640">
 
 ## ECO 1 (release 1.2)
 
@@ -112,16 +119,19 @@ is rebuilt from its tag: `git checkout v1.2`, then `make -j2 signoff` and
 (`flow/scripts/eco_cones.py`, `flow/scripts/eco_top.tcl`) stay for a later
 functional change.
 
-## ECO 2 (release 2.1)
+## ECO 2 (releases 2.1 and 2.2)
 
 ECO 2 gives the status clear (DCS 0xB1) a second bit: a write with bits 1:0
 = 10 clears the sticky `sts_overflow` bits and leaves the error counters
 counting (interface specification, Status clear). It is made in metal alone
-on release 2.0.1's routed top. Every cell of the base stays where it is, fill
-included, and the partition does not change. The RTL change is a set of
-patches in `eco/` that make applies to a copy of the frozen RTL, bench and
-model, so HEAD still builds release 2.0.1's base (specification, ECO 2 and
-ECO 2 layout).
+on the base's routed top: release 2.1 made it on release 2.0.1's layout,
+release 2.2 on the base laid out again in run t26. Every cell of the base
+stays where it is, fill included, and the partition does not change. The RTL
+change is a set of patches in `eco/` that make applies to a copy of the
+RTL, bench and model, so HEAD builds the base first and then the top with
+ECO 2 (specification, ECO 2 and ECO 2 layout). On t26's base the map stage
+chose the same spares as on release 2.0.1's, and the map equals the
+committed one.
 
 The gate patch (`eco/eco2_gates.tsv`) is written by hand in the spare
 groups' cell types. Stage `eco2_map` maps it onto the nearest free spares and
@@ -139,33 +149,34 @@ run.
 | `repeat_1` to `repeat_5` | BUFx4 | `spare_g044_buf`, `g046`, `g048`, `g049`, `g050` | 0.4 to 1.2 | `eco2_overflow_clear_n0` to `n5`, across the SRAM row |
 | loads | | | | pin A2 of `u_status/_517_`, `_519_`, `_521_`, `_826_` (the sticky bits' AO21) moves to `eco2_overflow_clear_n5` |
 
-<img src="runs/dsirx_top_eco2_patch.png" alt="ECO 2: used spares and the patch's wires (run t23)" width="640">
+<img src="runs/dsirx_top_eco2_patch.png" alt="ECO 2: used spares and the patch's wires (run t26)" width="640">
 
 The picture shows the patched area: the used spares in green, the new nets in
 red and the source, load and tie nets that were rerouted in orange, over the
 SRAMs in blue. It is written by `make eco2-reports`
 (`flow/scripts/eco_picture_shapes.tcl`, `flow/scripts/eco_picture.py`).
 
-| ECO 2 figure | goal | run t23 (t24 the same) |
+| ECO 2 figure | goal | run t26 |
 |---|---|---|
 | cells added, removed, moved, resized (sign-off `frozen`) | 0 each | 0 each |
 | nets rerouted (sign-off `frozen`) | at most the patch's own nets, 20 | 20 |
 | held layers and views (`[frozen]`: base layers, ports, pins, pin order, outline, clock tree; V4 to V9 and Pad) | unchanged | 18 of 18 held |
 | equivalence with the patched RTL's synthesis (sign-off `equiv`) | equivalent | passed |
-| new path, setup at SS and hold at FF (`reports/eco2_path_*`) | met | +175.9 ps, +272.8 ps |
-| top, sign-off setup at SS and hold at FF | met | +58.965 ps, +6.295 ps (base +58.969, +6.296) |
-| spares check on the ECO top | map agrees with the layout | 8 of 8 mapped spares agree; 626 free spare cells, 4.85% of 12,913 placed; spread 22.84 um |
-| changed masks (`runs/dsirx_top_eco2_layers.rpt`) | the fewest that the patch needs; M1 and M6 and above kept | M1, V1, M2, V2, M3, and V3 and M4 (removals only); M6 and above and every layer below M1 unchanged |
+| new path, setup at SS and hold at FF (`reports/eco2_path_*`) | met | +203.9 ps, +270.3 ps |
+| top, sign-off setup at SS and hold at FF | met | +63.856 ps, +7.411 ps (base +64.105, +7.412) |
+| spares check on the ECO top | map agrees with the layout | 8 of 8 mapped spares agree; 625 free spare cells, 4.84% of 12,926 placed; spread 22.92 um |
+| changed masks (`runs/dsirx_top_eco2_layers.rpt`) | the fewest that the patch needs; M1 and M6 and above kept | M1, V1, M2, V2, M3, and V3 and M4 (removals only); M5 and above and every layer below M1 unchanged |
 
-M1 changes by 23 added and 8 removed shapes, 0.004 um2 and 0.001 um2 in all:
+M1 changes by 29 added and 15 removed shapes, 0.005 um2 and 0.003 um2 in all:
 a VIA12's M1 enclosure reaches past the end of a cell pin where the router
 puts the via near that end, and the removed tie wires had such enclosures too.
 That aim of the specification (ECO 2 layout) is not met; see Known weaknesses. V3 and M4
-change only where the old wires of three patch nets were removed.
+change only where old wires of patch nets were removed (10 V3 and 4 M4
+shapes).
 
 ## Known weaknesses
 
-- ECO 2 changes M1 (23 shapes added, 8 removed), where the aim was to keep it:
+- ECO 2 changes M1 (29 shapes added, 15 removed in t26), where the aim was to keep it:
   a VIA12's M1 enclosure reaches past a pin's end where the router puts the
   via near that end. The patch's routing was not given a rule that keeps vias
   within the pins' M1 shapes, and no such run was tried.
@@ -185,12 +196,33 @@ change only where the old wires of three patch nets were removed.
 - `make eco2-maxskew` writes no commit on its header line, since it runs on
   the patched copy of the sources, which is not a git checkout
   (`runs/maxskew_eco2.txt` names it in a line added above).
-- CI now takes about 27 minutes (dry run on a clean clone of `51df291`).
+- The sign-off command's `rtl` check gave two verdicts on the same inputs:
+  in the first release run of the top with ECO 2, beside other runs, it
+  paired 6 registers of `u_merge` with none and failed 179 of 1,513
+  registers; in `make signoff`, the `--record` run and a run of that check
+  alone it passed. Its cause was not found.
+- Release 2.2 was built once from an empty build folder (run t26); no second
+  clean build of its commit was run, so its stage digests
+  (`runs/digests_t26.txt`) have not been shown to repeat.
+- In t26 several figures stand near their limits: the partition's clock pin
+  slew at TT (56.5 of 60 ps), its data pin slew at SS (315.0 of 320 ps), the
+  flat `core_clk` skew at SS (80.0 of 100 ps) and the port registers' offset
+  at SS (47.2 of 50 ps). The `lb_data` clock gate is clocked 68.7 ps before
+  the mean, which no check judges.
+- Two mutants of the partition's header unit survive the draw of t26 and were
+  not traced in a simulation (`doc/verification.rst`, Results).
+- The replay of the model-check case `missed_first_sync` passes with the
+  merge's gate on the registered abort removed, so its own case does not
+  guard that fix; the `early_end`, `sync` and `dcs` runs fail on it
+  (`doc/verification.rst`, Model-check cases).
+- CI took 1 h 47 min in a dry run on a clean clone of `972b026` with an
+  empty home folder and two sign-off cores, beside the release runs.
 
 ## Releases
 
 | release | commit | sign-off run | verdict | open |
 |---|---|---|---|---|
+| 2.2 (not tagged) | layout built from `afe4cec`, tops signed off at `972b026` | t26 | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on the partition and the base top; hand-off check exact; maximum skew 36 of 36 on the base and with ECO 2 (`runs/release.txt`) | the release verdict of the top with ECO 2 (first run failed `rtl`, second unfinished); M1 changed (see Known weaknesses); one clean build only |
 | 2.1 (tag `v2.1`) | `51df291` | t23 (t24 the same at every stage; base stages equal to t19) | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on all three; hand-off check exact; maximum skew with ECO 2 36 of 36 (`runs/release.txt`); changed masks M1, V1, M2, V2, M3, V3, M4 (`runs/dsirx_top_eco2_layers.rpt`) | M1 changed (see Known weaknesses) |
 | 2.0.1 (tag `v2.0.1`) | `c2ef297` | t21 (t22 the same at every stage, and both equal to t19) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | none |
 | 2.0 (tag `v2.0`) | `c17e24a` | t19 (t20 the same but one register's orientation at the top's `4_place`) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | the top's `4_place` differs by one register's orientation between two clean builds |
@@ -199,32 +231,36 @@ change only where the old wires of three patch nets were removed.
 | 1.0 (tag `v1.0`) | `cf23e9a` | t8 | partition SIGNOFF PASS; top SIGNOFF FAIL; release verdicts in `runs/release.txt` | clock pin slew at TT on four registers of the top; two pending rows that no longer fail |
 
 Each release was built with `make signoff`, `make handoff` and `signoff run
---release` on every configuration, from a clean checkout of its commit.
+--release` on every configuration, from a clean checkout of its commit. Release
+2.2's layout was built from a clean checkout of `afe4cec`; the tops' sign-off
+was run again, and the release runs and hand-off made, in the same clone at
+`972b026`; the commits after it change only documents and run records.
 Release 1.2 shipped the top with ECO 1; its frozen top was signed off in the
-same run and was the database that ECO 1 started from. Release 2.1 ships the
-top with ECO 2; its base top was signed off in the same run and is the
-database that ECO 2 started from. Release 2.0.1's final databases, fill
-included, which equal release 2.0's and release 2.1's base, are the base that
-a metal-only change starts from.
+same run and was the database that ECO 1 started from. Releases 2.1 and 2.2
+ship the top with ECO 2; in each, the base top was signed off in the same run
+and is the database that ECO 2 started from. Release 2.2's final databases
+(run t26, `runs/digests_t26.txt`), fill included, are the base that a
+metal-only change starts from; release 2.0.1's (equal to release 2.0's and to
+release 2.1's base) are rebuilt from its tag.
 
 ## Hand-off views
 
 `make handoff` writes the views of the partition and of the top with ECO 2
-into `build/handoff` from the final databases of run t23 (release 2.1; the
-partition's layout is t19's), and then runs `make handoff-check`. It rebuilds
+into `build/handoff` from the final databases of run t26 (release 2.2), and
+then runs `make handoff-check`. It rebuilds
 no database, so the views are those of the layout that sign-off read. The top's
 files keep the name `dsirx_top`, since ECO 2 changes no port. `SHA256SUMS`
 lists every file.
 
 | view | `dsirx_trio` | `dsirx_top` (with ECO 2) | corners | layout of run (partition, top) |
 |---|---|---|---|---|
-| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t19, t23 |
-| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t19, t23 |
-| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t19, t23 |
-| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t19, t23 |
-| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t19, t23 |
-| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19, t23 |
-| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t19, t23 |
+| GDS | `dsirx_trio.gds` | `dsirx_top.gds` | | t26, t26 |
+| LEF abstract | `dsirx_trio.lef` | `dsirx_top.lef` | | t26, t26 |
+| Liberty | `dsirx_trio_SS.lib`, `dsirx_trio_TT.lib`, `dsirx_trio_FF.lib` | `dsirx_top_SS.lib`, `dsirx_top_TT.lib`, `dsirx_top_FF.lib` (estimate) | SS, TT, FF, one file each | t26, t26 |
+| netlist | `dsirx_trio.v` | `dsirx_top.v` | | t26, t26 |
+| SPEF | `dsirx_trio.spef` | `dsirx_top.spef` | one extraction for every corner | t26, t26 |
+| SDC, functional mode | `dsirx_trio_func_SS.sdc`, `_TT`, `_FF` | `dsirx_top_func_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t26, t26 |
+| SDC, scan shift mode | `dsirx_trio_shift_SS.sdc`, `_TT`, `_FF` | `dsirx_top_shift_SS.sdc`, `_TT`, `_FF` | one file each, reference registers chosen at that corner | t26, t26 |
 
 Each Liberty view is written by `write_timing_model` in a session that loads
 its own corner only, from the routed database and its extracted parasitics,
@@ -255,8 +291,8 @@ any message while the SDC is read, on a line that names a file or the
 environment, on any `check_setup` finding other than inputs and endpoints that
 a `set_max_delay` bounds, and on a worst setup or hold slack more than 1 ps
 from what the project SDC gives in the same kind of session. On the
-databases of runs t19 and t21, and of t23 with the top with ECO 2, every SDC
-passed, and each gave the project SDC's worst setup and hold slack exactly
+databases of runs t19 and t21, of t23 and of t26 with the top with ECO 2,
+every SDC passed, and each gave the project SDC's worst setup and hold slack exactly
 (`runs/release.txt`).
 
 In scan shift mode, `scan_en` holds every clock gate's test enable high, and
@@ -303,15 +339,16 @@ Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make eco2-map-fault  the map stage on a gate patch that no spare can serve, which must stop it
     make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the top with ECO 2
     make handoff-check  each hand-off SDC read in a fresh session
-    make digests    the digest of every stage database, to compare a rebuild with runs/digests_t19.txt
+    make digests    the digest of every stage database, to compare a rebuild with runs/digests_t26.txt
     make maxskew    the maximum-skew workload on the RTL and the base's routed netlists
     make eco2-maxskew  the same on the patched RTL, the partition and the top with ECO 2
     make saturation-clear  a saturated counter at a clearing edge, on RTL (eco2-saturation on the patched RTL)
 
-The test command is `make test`, which took 27 min in a dry run of CI on a
-clean clone of `51df291` with an empty home folder. `make -j2 signoff
-THREADS=8 SIGNOFF_CORES=8` took 1 h 51 min in run t23, beside a second build
-(1 h 43 min in t21 before ECO 2, 2 h 23 min in t19), and runs outside CI, as
+The test command is `make test`, which took 1 h 47 min in a dry run of CI on a
+clean clone of `972b026` with an empty home folder and two sign-off cores,
+beside the release runs (14 of 14 steps passed). `make -j2 signoff
+THREADS=8 SIGNOFF_CORES=8` took 2 h 52 min in run t26 (1 h 51 min in t23,
+beside a second build; 1 h 43 min in t21 before ECO 2), and runs outside CI, as
 do the hand-off views and the long bench runs. `make signoff` fails unless
 the partition, the base top and the top with ECO 2 give SIGNOFF PASS and every
 own check passes on both tops.
