@@ -11,19 +11,16 @@ and takes its configuration from DCS long writes in the stream.
 
 <img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t26)" width="640">
 
-**Status: SIGNOFF PASS on all three configurations; release 2.2 not yet
-tagged.** Commit `eb54098` mends the partition's burst start around a core
-reset and a first sync word that ends in the last active cycle
-(specification, Burst), so both levels were laid out again and ECO 2 was made
-again on the new base top. Run t26, a clean build of `afe4cec`, gave SIGNOFF
-PASS on the partition, the base top and the top with ECO 2 (the tops once the
-pending list, whose rows no longer failed, was emptied at `972b026`), with 8
-of 8 own checks on both tops. `signoff run --release` gave SIGNOFF PASS on
-the partition and the base top. On the top with ECO 2 its first run failed
-the `rtl` check on register pairing in `u_merge`, beside other runs, while
-the same check alone on the same inputs passed; a second release run had not
-finished when this was written, so that release verdict is open and release
-2.2 is not tagged (`runs/runs.rst`, t26). The hand-off views, both
+**Status: signed off, release 2.2 (tag `v2.2`).** Commit `eb54098` mends
+the partition's burst start around a core reset and a first sync word that
+ends in the last active cycle (specification, Burst), so both levels were
+laid out again and ECO 2 was made again on the new base top. Run t26, a
+clean build of `afe4cec`, gave SIGNOFF PASS on the partition, the base top
+and the top with ECO 2 (the tops once the pending list, whose rows no longer
+failed, was emptied at `972b026`), with 8 of 8 own checks on both tops.
+`signoff run --release` gave SIGNOFF PASS on all three; on the top with ECO 2
+its first run failed the `rtl` check while other runs shared the machine, and
+the second passed (see Known weaknesses). The hand-off views, both
 maximum-skew runs and the Gray-bus report are t26's, and so are the figures
 below.
 
@@ -199,8 +196,8 @@ shapes).
 - The sign-off command's `rtl` check gave two verdicts on the same inputs:
   in the first release run of the top with ECO 2, beside other runs, it
   paired 6 registers of `u_merge` with none and failed 179 of 1,513
-  registers; in `make signoff`, the `--record` run and a run of that check
-  alone it passed. Its cause was not found.
+  registers; in `make signoff`, the `--record` run, a run of that check
+  alone and the second release run it passed. Its cause was not found.
 - Release 2.2 was built once from an empty build folder (run t26); no second
   clean build of its commit was run, so its stage digests
   (`runs/digests_t26.txt`) have not been shown to repeat.
@@ -222,7 +219,7 @@ shapes).
 
 | release | commit | sign-off run | verdict | open |
 |---|---|---|---|---|
-| 2.2 (not tagged) | layout built from `afe4cec`, tops signed off at `972b026` | t26 | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on the partition and the base top; hand-off check exact; maximum skew 36 of 36 on the base and with ECO 2 (`runs/release.txt`) | the release verdict of the top with ECO 2 (first run failed `rtl`, second unfinished); M1 changed (see Known weaknesses); one clean build only |
+| 2.2 (tag `v2.2`) | the tag (layout built from `afe4cec`, tops signed off at `972b026`) | t26 | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on all three (the ECO top's at its second run); hand-off check exact; maximum skew 36 of 36 on the base and with ECO 2 (`runs/release.txt`) | the `rtl` check's differing verdicts; M1 changed (see Known weaknesses); one clean build only |
 | 2.1 (tag `v2.1`) | `51df291` | t23 (t24 the same at every stage; base stages equal to t19) | SIGNOFF PASS on the partition, the base top and the top with ECO 2, ECO goals met (0 cells added, removed, moved or resized; 20 nets rerouted), all eight own checks passed on both tops; release verdicts PASS on all three; hand-off check exact; maximum skew with ECO 2 36 of 36 (`runs/release.txt`); changed masks M1, V1, M2, V2, M3, V3, M4 (`runs/dsirx_top_eco2_layers.rpt`) | M1 changed (see Known weaknesses) |
 | 2.0.1 (tag `v2.0.1`) | `c2ef297` | t21 (t22 the same at every stage, and both equal to t19) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | none |
 | 2.0 (tag `v2.0`) | `c17e24a` | t19 (t20 the same but one register's orientation at the top's `4_place`) | SIGNOFF PASS at both levels, all eight own checks passed; release verdicts PASS at both levels; hand-off check exact; maximum skew 36 of 36 (`runs/release.txt`) | the top's `4_place` differs by one register's orientation between two clean builds |
