@@ -136,9 +136,9 @@ A burst is taken only when its ``fe_active`` rise is seen while the partition's
 by the ``rclk`` edge that first samples its ``fe_active`` high. A burst sampled
 at the first edge after a reset port is released (the later port, when both were
 held) is received, one sampled at the last edge before the release may go either
-way, and one sampled at an earlier edge is ignored to its end. A
-``rst_core_n`` pulse of any width drops every burst that it finds in progress,
-searching or locked, to its end.
+way, and one sampled at an earlier edge is ignored to its end. These rules
+hold for a ``rst_core_n`` pulse of any width, whether the burst is searching or
+locked.
 
 Packet
 ------
@@ -935,12 +935,11 @@ carries its own 215 spare cells, so the block holds 1,493 in all.
 RTL freeze
 ----------
 
-The RTL of release 2.2 is frozen at commit ``eb54098``, which mends the
-partition's burst start (section Burst) in ``dsirx_trio_align``,
-``dsirx_trio_reset`` and ``dsirx_trio``: a core reset pulse of any width
-drops the burst in progress, and a first sync word that ends in the last
-active cycle is kept. The bench's tests of both cases fail on the RTL before
-it and pass on it, and the bench passes every run at both levels. The top's
+The RTL of release 2.2 is frozen at commit ``eb54098``. Its partition
+(``dsirx_trio_align``, ``dsirx_trio_reset`` and ``dsirx_trio``) keeps the
+burst-start rules of section Burst for a core reset pulse of any width, and
+keeps a burst whose first sync word ends in the last active cycle. The
+bench tests both cases and passes every run at both levels. The top's
 RTL is the one frozen for release 2.0 at commit ``48717bb``, which takes
 release 1.2's status clear (interface specification, Status clear) into
 ``dsirx_status``; ``make formal-status`` proves the clear rule. Releases up

@@ -11,18 +11,14 @@ and takes its configuration from DCS long writes in the stream.
 
 <img src="runs/dsirx_top_routed.png" alt="Top level, routed (run t26)" width="640">
 
-**Status: signed off, release 2.2 (tag `v2.2`).** Commit `eb54098` mends
-the partition's burst start around a core reset and a first sync word that
-ends in the last active cycle (specification, Burst), so both levels were
-laid out again and ECO 2 was made again on the new base top. Run t26, a
-clean build of `afe4cec`, gave SIGNOFF PASS on the partition, the base top
-and the top with ECO 2 (the tops once the pending list, whose rows no longer
-failed, was emptied at `972b026`), with 8 of 8 own checks on both tops.
-`signoff run --release` gave SIGNOFF PASS on all three; on the top with ECO 2
-its first run failed the `rtl` check while other runs shared the machine, and
-the second passed (see Known weaknesses). The hand-off views, both
-maximum-skew runs and the Gray-bus report are t26's, and so are the figures
-below.
+**Status: signed off, release 2.2 (tag `v2.2`).** Its RTL is frozen at
+`eb54098` (specification, RTL freeze), and its layout was built by run t26,
+a clean build of `afe4cec`. The partition, the base top and the top with
+ECO 2 give SIGNOFF PASS, with 8 of 8 own checks on both tops, and
+`signoff run --release` gives SIGNOFF PASS on all three (Releases; the `rtl`
+check's two verdicts on the same inputs are under Known weaknesses). The
+hand-off views, both maximum-skew runs and the Gray-bus report are t26's,
+and so are the figures below.
 
 ## Targets and results
 
